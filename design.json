@@ -1,0 +1,43 @@
+{
+  "top": "pcu",
+  "files": [
+    "rtl/pcu_pkg.sv",
+    "rtl/pcu_sync.sv",
+    "rtl/pcu_clock_gate.sv",
+    "rtl/pcu_sram.sv",
+    "rtl/pcu_reset.sv",
+    "rtl/pcu_secded_encoder.sv",
+    "rtl/pcu_secded_decoder.sv",
+    "rtl/pcu_input.sv",
+    "rtl/pcu_version.sv",
+    "rtl/pcu_config_bank.sv",
+    "rtl/pcu_align.sv",
+    "rtl/pcu_key_builder.sv",
+    "rtl/pcu_hash.sv",
+    "rtl/pcu_output.sv",
+    "rtl/pcu_ring_agent.sv",
+    "rtl/pcu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pcu_tb",
+    "files": ["model/pcu_model.sv", "tb/pcu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pcu_model.sv",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "bench_throughput_mpps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
