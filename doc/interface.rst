@@ -57,8 +57,9 @@ Port                   Dir   Width  Clock      Function
 ====================== ===== ====== ========== ==========================================
 
 Every output is driven from a register. ``scan_in`` and ``scan_out`` are
-joined to the chains at layout. In the RTL ``scan_out`` is 0 and ``scan_in``
-is unused.
+joined to the chains at layout, where each ``scan_out`` bit is driven by the
+last flip-flop of its chain. In the RTL ``scan_out`` is 0 and ``scan_in`` is
+unused.
 
 3 Packet Link
 =============
@@ -209,7 +210,8 @@ Two 16-bit counters count accepted PHVs by their decode results. The corrected
 counter counts PHVs for which at least one word was corrected and none was
 uncorrectable. The uncorrectable counter counts PHVs for which at least one
 word was uncorrectable. Each counter stops at 0xFFFF. Ring READs are not
-counted. Both counters are read by READ_REG and are cleared only by a joint
+counted. A PHV is counted when its words are decoded (S4), so a PHV that a
+core reset drops after that point is still counted. Both counters are read by READ_REG and are cleared only by a joint
 reset.
 
 4 Ring Messages
@@ -356,7 +358,8 @@ Bit    Field          Meaning
 
 The outcome field is updated when a command's outcome returns. While busy is
 set, it describes the command before the pending one. With data[1] set, STATUS
-reports ABORTED as it stood and then clears it. The result word, decode status,
+reports ABORTED as it stood and then clears it. If ABORTED is set in the
+cycle in which STATUS clears it, it stays set. The result word, decode status,
 outcome and aborted bit are 0 after a joint reset.
 
 6 Memory Access Rules
@@ -419,9 +422,12 @@ within 30 ``ring_clk`` cycles of its ACCEPTED reply.
 ``core_rst_n`` is asserted asynchronously and acts through a three-stage
 synchronizer on ``core_clk``. While the core domain is in reset:
 
-- ``phv_ready`` and ``out_valid`` are low. A PHV accepted before the reset and
-  not yet delivered is either delivered correctly at its fixed latency or not
-  at all.
+- ``phv_ready`` and ``out_valid`` are low. ``phv_ready`` falls at the same
+  edge at which the core domain enters reset, no later than the 4th rising
+  edge of ``core_clk`` after ``core_rst_n`` falls, so no PHV is accepted while
+  the core domain is in reset. A PHV accepted before that and not yet
+  delivered is either delivered correctly at its fixed latency or not at
+  all.
 - A pending command is ended with the outcome ABORTED and has no effect.
   A command that has reported DONE has taken full effect.
 - All written masks are cleared.
@@ -429,7 +435,7 @@ synchronizer on ``core_clk``. While the core domain is in reset:
 
 The active-version register, the memory contents, the error counters and the
 ring-domain registers keep their values. Without a memory clear,
-``phv_ready`` rises at the 4th or 5th rising edge of ``core_clk`` after
+``phv_ready`` rises no later than the 6th rising edge of ``core_clk`` after
 ``core_rst_n`` rises, and a PHV offered in the first cycle in which
 ``phv_ready`` is high is accepted.
 
@@ -503,8 +509,10 @@ Minimum with margin for a second reply                   20
 ======================================================== ================
 
 The core domain's own chain is shorter: 3 stages plus phase and 4 cycles of
-filter take 8 ns. Two resets whose assertions overlap for less than 10 ns are
-never taken as joint. An overlap between 10 ns and 100 ns is not allowed.
+filter take 8 ns. Two resets whose assertions do not overlap are never taken
+as joint, even when one is released at the edge at which the other is
+asserted. An overlap shorter than 100 ns is not allowed, because the core
+domain may then take the resets as joint while the ring domain does not.
 
 8 Modes
 =======

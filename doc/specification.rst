@@ -77,9 +77,10 @@ Reset unit               ``pcu_reset``         reset synchronizers and joint-res
 Wrappers                 ``pcu_sram``, ``pcu_clock_gate``, ``pcu_sync`` memory, ICG and synchronizer
 ======================== ===================== ==================================================
 
-``SELECTOR_REACH`` sets the size of the crossbar. Each selector reaches 96
-bytes, which is every byte of the PHV. The value was fixed from the first
-synthesis count, as recorded in the run records.
+``SELECTOR_REACH`` sets the size of the crossbar. It stays at the planned
+96, so every selector reaches every PHV byte, because the block comes out
+below the planned 50,000 cells even at that reach. The synthesis counts
+behind that choice are in the run record on crossbar sizing.
 
 4 Pipeline
 ==========
@@ -90,13 +91,13 @@ register loaded at the end of cycle n-1, with the PHV accepted in cycle 0.
 ======= ========================================= ===================================
 Stage   Registers                                 Work in the cycle before
 ======= ========================================= ===================================
-S1      PHV, program, valid                       pin to register
+S1      PHV, program (binary and one-hot), valid  pin to register
 S2      memory address (inside the macros),       version select, address and enable
         alignment 1                               mux to all eight macros
 S3      read data, 8 x 64, alignment 2            memory access
 S4      corrected data 8 x 57, flags,             SEC-DED decode and correction
         alignment 3
-S5      crossbar candidates, 4 per selector       byte index decode, first mux level
+S5      crossbar candidates, 2 per selector       byte index decode, first AND-OR level
 S6      keys, 2 x 128                             second mux level, byte enable
 S7      CRC, 2 x 16                               parallel CRC-16 with seed
 S8      addresses, 2 x 20                         mask to size, add base
@@ -272,7 +273,10 @@ Their clock to output is then 249 ps at SS.
 
 The budget of the S1 to S2 path is derived below, at SS with derates, for
 the farthest macro. The program register sits in the north centre, so the
-address wire runs to the end macros of the row.
+address wire runs to the end macros of the row. A binary 64:1 select of the
+version bit took about 450 ps in a trial placement, so S1 also holds the
+program as a one-hot word, and the version bit is an AND-OR of it with the
+active-version register.
 
 ============================================== ===========
 Part                                           ps
@@ -281,7 +285,7 @@ Period                                         1000
 Setup uncertainty                              -30
 Macro setup, 50 ps derated 1.14                -57
 Program register clock to output               -60
-64:1 version select and address mux            -120
+One-hot version select and address mux         -120
 Wire and repeaters to the farthest macro       -350
 Margin                                         383
 ============================================== ===========
