@@ -64,6 +64,7 @@
       "+test=ecc +seed=6",
       "+test=ring +seed=7",
       "+test=slots +seed=8",
+      "+test=selectors +seed=9",
       "+test=reset_core +seed=11",
       "+test=reset_ring +seed=12"
     ],

@@ -257,7 +257,7 @@ Code   Command      Slot   Fields used
 The node registers ``ring_in_valid`` and ``ring_in_data`` and drives
 ``ring_out_valid`` and ``ring_out_data`` from registers. A message sampled at
 rising edge k of ``ring_clk`` leaves with ``ring_out_valid`` high after edge
-k+2, so it is sampled downstream at edge k+3 at the earliest. Every message is
+k+2, so it is sampled downstream at edge k+3. Every message is
 forwarded, with its hop count reduced by one modulo 64. A message that arrives
 with hop count 0 and status REQUEST is addressed to this node. The node writes
 its reply into the status field of that message, and for STATUS also into its
@@ -450,7 +450,9 @@ While the ring domain is in reset:
 - The node drops every arriving message and holds ``ring_out_valid`` low.
 - All written masks are cleared.
 - A command accepted before the reset is not ended. It completes in the core
-  domain, and if its outcome returns during the reset it is dropped.
+  domain. If its outcome returns during the reset it is dropped, and if it
+  returns after the reset it is recorded as usual. A WRITE that executes
+  after the core domain has seen the ring reset end keeps its mask bit.
 - Packet traffic in the core domain continues unaffected.
 
 If a command is pending when the ring reset begins, ABORTED is set. The
@@ -464,7 +466,8 @@ message sampled at the fourth or a later rising edge of ``ring_clk`` after
 
 ABORTED is a sticky bit that tells the host that the outcome of a command may
 have been lost to a reset. It is set when a core reset ends a pending command,
-and when a ring reset begins while a command is pending. It is cleared only by
+which then had no effect, and when a ring reset begins while a command is
+pending, which then may have completed. It is cleared only by
 a joint reset or by a STATUS with data[1] set. After ABORTED the host reads
 the state it needs (READ, READ_REG) and writes all eight words of a program
 again before ACTIVATE.
@@ -484,7 +487,8 @@ joint. A joint reset, in addition to the effects above:
 - writes the all-zero code word to all 128 addresses of all eight memories
   after the core reset ends. This takes 128 cycles, during which
   ``phv_ready`` is low and commands are answered NOT_READY. A core reset during
-  the clear starts it again from address 0.
+  the clear starts it again from address 0. ``phv_ready`` rises within 140
+  ``core_clk`` cycles after ``core_rst_n`` rises.
 
 After a joint reset every program reads zero words on version 0. The keys are
 0, both addresses are 0 and the microcode is 0.
