@@ -6,9 +6,21 @@ include = "signoff/pcu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/pcu/results/1_2_yosys.v"
-odb   = "build/pcu/results/6_final.odb"
-gds   = "build/pcu/results/6_final.gds"
+synth = "build/pcu/results/asap7/pcu/base/1_2_yosys.v"
+odb   = "build/pcu/results/asap7/pcu/base/6_final.odb"
+gds   = "build/pcu/results/asap7/pcu/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeram7_128x64"

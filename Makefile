@@ -1,0 +1,117 @@
+# ============================================================================
+# Makefile  Build targets of the PCU
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   := 8
+
+.PHONY: FORCE
+
+# ============================================================================
+# Implementation flow
+# ============================================================================
+
+WORK_HOME := build/pcu
+RESULTS   := $(WORK_HOME)/results/asap7/pcu/base
+REPORTS   := $(WORK_HOME)/reports/asap7/pcu/base
+
+# The platform overwrites DONT_USE_CELLS, so the block's list goes on make's
+# command line. DFFHQx4 has no scan twin, and the RVT flavour is read only
+# for the port drivers of the constraints.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# STAGE.inputs holds a hash of the stage's input files, the previous stage's
+# stamp among them, and is rewritten only when that hash changes. STAGE.done
+# is its copy once the stage has run. A checkout that renews file dates but
+# not contents leaves every stage as it is.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS     := design.json $(RTL) flow/config.mk flow/constraints/func.sdc
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.done flow/scripts/scan_swap.tcl \
+                    flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl
+GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tcl \
+                    flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.tcl
+
+$(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE))
+
+$(RESULTS)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/3_3_place_gp.inputs: $(GLOBAL_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_INPUTS))
+
+$(RESULTS)/3_place.inputs: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan global-place place
+
+synth: $(RESULTS)/1_synth.done
+floorplan: $(RESULTS)/2_floorplan.done
+global-place: $(RESULTS)/3_3_place_gp.done
+place: $(RESULTS)/3_place.done
+
+$(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@awk '/_ASAP7_75t_/ { cells += $$1 } \
+	      $$3 ~ /^(DFF|SDF)/ { flops += $$1 } \
+	      /Chip area/ { area = $$NF } \
+	      END { printf "synth: %d cells, %d flip-flops, %.0f um2\n", cells, flops, area }' \
+	  $(REPORTS)/synth_stat.txt
+	cp $< $@
+
+$(RESULTS)/2_floorplan.done: $(RESULTS)/2_floorplan.inputs
+	$(ORFS) do-floorplan
+	cp $< $@
+
+$(RESULTS)/3_3_place_gp.done: $(RESULTS)/3_3_place_gp.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+$(RESULTS)/3_place.done: $(RESULTS)/3_place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+.PHONY: place-report ci-place
+
+# Slack at SS with and without aging, the worst endpoints, and a picture
+place-report: $(RESULTS)/3_place.done
+	rm -f $(REPORTS)/3_place_timing.rpt $(REPORTS)/3_place.png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	test -s $(REPORTS)/3_place_timing.rpt
+	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/scripts/place_image.tcl
+	test -s $(REPORTS)/3_place.png
+
+# Constraints, macros and supplies after global placement, then the early
+# sign-off run on that database
+ci-place: $(RESULTS)/3_3_place_gp.done
+	rm -f $(RESULTS)/3_3_place_gp.checked
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_3_place_check
+	test -f $(RESULTS)/3_3_place_gp.checked
+	signoff run signoff/pcu.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/early

@@ -1,0 +1,22 @@
+# ============================================================================
+# place_image.tcl  Placement picture with cell density
+# ============================================================================
+
+read_db $::env(ODB_FILE)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement GridX 4
+gui::set_heatmap Placement GridY 4
+gui::set_heatmap Placement rebuild
+
+# The picture needs the area named, since a bare width writes nothing here
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -width 800 -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  $::env(IMAGE_FILE)
+exit
