@@ -210,8 +210,9 @@ Two 16-bit counters count accepted PHVs by their decode results. The corrected
 counter counts PHVs for which at least one word was corrected and none was
 uncorrectable. The uncorrectable counter counts PHVs for which at least one
 word was uncorrectable. Each counter stops at 0xFFFF. Ring READs are not
-counted. A PHV is counted when its words are decoded (S4), so a PHV that a
-core reset drops after that point is still counted. Both counters are read by READ_REG and are cleared only by a joint
+counted. A PHV accepted at rising edge a is counted if the core domain is
+still out of reset after edge a+3, when its words have been decoded, so a
+PHV that a core reset drops after that point is still counted. Both counters are read by READ_REG and are cleared only by a joint
 reset.
 
 4 Ring Messages
@@ -422,10 +423,11 @@ within 30 ``ring_clk`` cycles of its ACCEPTED reply.
 ``core_rst_n`` is asserted asynchronously and acts through a three-stage
 synchronizer on ``core_clk``. While the core domain is in reset:
 
-- ``phv_ready`` and ``out_valid`` are low. ``phv_ready`` falls at the same
-  edge at which the core domain enters reset, no later than the 4th rising
-  edge of ``core_clk`` after ``core_rst_n`` falls, so no PHV is accepted while
-  the core domain is in reset. A PHV accepted before that and not yet
+- ``phv_ready`` and ``out_valid`` are low. The core domain enters reset at
+  the 4th rising edge of ``core_clk`` after ``core_rst_n`` falls (the 5th
+  where the synchronizer's first stage resolves late), and ``phv_ready``
+  falls at that same edge, so no PHV is accepted while the core domain is in
+  reset. A PHV accepted before that and not yet
   delivered is either delivered correctly at its fixed latency or not at
   all.
 - A pending command is ended with the outcome ABORTED and has no effect.
