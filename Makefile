@@ -115,3 +115,9 @@ ci-place: $(RESULTS)/3_3_place_gp.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_3_place_check
 	test -f $(RESULTS)/3_3_place_gp.checked
 	signoff run signoff/pcu.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/early
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+include mk/checks.mk

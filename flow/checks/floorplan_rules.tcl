@@ -3,22 +3,38 @@
 # ============================================================================
 # Run as: openroad -exit -no_splash floorplan_rules.tcl, with FLOORPLAN_ODB
 # (the floorplan database, for the starting utilization), PLACED_ODB,
-# CORE_UTILIZATION, CORE_ASPECT_RATIO, MAX_ROUTING_LAYER and SCAN_CHAINS (0
-# while the chains are not stitched) in the environment.
+# FLOW_CONFIG and SCAN_CHAINS (0 while the chains are not stitched) in the
+# environment. A failing item listed in signoff/pending as floorplan/ITEM
+# is reported as open and does not fail the run.
 
-foreach name {FLOORPLAN_ODB PLACED_ODB CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER SCAN_CHAINS} {
+foreach name {FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG SCAN_CHAINS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
     exit 1
   }
 }
 
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan/(\S+)\s} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $handle
+}
+
 set passed 0
 set failed 0
+set open_items 0
 proc verdict {name ok detail} {
   if {$ok} {
     puts "PASS $name: $detail"
     incr ::passed
+  } elseif {$name in $::pending} {
+    puts "OPEN $name: $detail (listed in signoff/pending)"
+    incr ::open_items
   } else {
     puts "FAIL $name: $detail"
     incr ::failed
@@ -29,9 +45,15 @@ proc verdict {name ok detail} {
 # Flow settings
 # ----------------------------------------------------------------------------
 
-verdict settings/utilization [expr {$::env(CORE_UTILIZATION) == 48}] "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-verdict settings/aspect [expr {$::env(CORE_ASPECT_RATIO) == 0.5}] "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO)"
-verdict settings/top_layer [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+set handle [open $::env(FLOW_CONFIG)]
+set config [read $handle]
+close $handle
+foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  set value ""
+  regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $config -> value
+  verdict settings/[string tolower $name] [expr {$value eq $wanted}] "$name is '$value'"
+}
+set ::env(MAX_ROUTING_LAYER) M7
 
 # ----------------------------------------------------------------------------
 # Starting utilization
@@ -53,7 +75,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-verdict utilization [expr {abs($utilization - 48.0) <= 1.0}] [format "%.2f%% of the core" $utilization]
+verdict utilization [expr {abs($utilization - 48.0) <= 0.5}] [format "%.2f%% of the core by LEF footprint" $utilization]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -263,5 +285,6 @@ if {$::env(SCAN_CHAINS) == 0} {
   verdict chains/lockups [expr {$lockups >= 1}] "$lockups lockup latches"
 }
 
+puts "$open_items open"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

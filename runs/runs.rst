@@ -1,0 +1,19 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+=======================
+PCU Implementation Runs
+=======================
+
+Each run that decided something is listed below with its record. Timing is
+setup at SS with aging and hold at FF, in ps, from the run's own reports.
+Area is standard-cell area in um2, without the 2,889 um2 of macros. A dash
+means that the stage did not produce the figure.
+
+====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
+Run    Commit     Stage      WNS      TNS   Hold   Overflow  DRC   Cells    Area     Note
+====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
+r01    27d90de    synthesis  \-       \-    \-     \-        \-    47,770   6,180    crossbar reach kept at 96
+r02    ab39cd9    placement  +31.4    0     \-     \-        \-    58,235   7,999    first placement, ideal clocks
+====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
