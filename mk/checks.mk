@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_OUT      := build/ci
-CI_STEPS    := ci-function ci-place check-floorplan check-floorplan-fault
+CI_STEPS    := ci-function check-xprop check-xprop-fault ci-place check-floorplan check-floorplan-fault
 OPENROAD    := openroad -exit -no_splash -no_init
 
 .PHONY: ci $(CI_STEPS)
@@ -52,3 +52,33 @@ check-floorplan-fault: $(RESULTS)/3_3_place_gp.done
 	grep -q '^FAIL pins/south_order' $(CI_OUT)/floorplan_fault.log
 	grep -q '^FAIL macros/orientation' $(CI_OUT)/floorplan_fault.log
 	@echo "floorplan rules fail on the bad input as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+# Icarus with unknown start values: no output may be unknown once the
+# synchronizers have passed the reset. The clock gate is the kit's RVT model
+# under the LVT cell's name.
+XPROP      := build/xprop
+XPROP_CELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_RUN   = mkdir -p $(1) && \
+  printf 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);\n  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n' > $(1)/cells.v && \
+  iverilog -g2012 -o $(1)/xprop.vvp -s pcu_xprop_tb $(2) model/fakeram7_128x64.sv $(1)/cells.v $(XPROP_CELL) tb/pcu_xprop_tb.sv \
+    > $(1)/compile.log 2>&1 && \
+  timeout 600 vvp -n $(1)/xprop.vvp > $(1)/run.log 2>&1; \
+  tail -3 $(1)/run.log
+
+.PHONY: check-xprop check-xprop-fault
+
+check-xprop:
+	$(call XPROP_RUN,$(XPROP)/rtl,$(RTL))
+	grep -q '^XPROP PASS' $(XPROP)/rtl/run.log
+
+# The ring command toggle without its joint-reset clear must fail.
+check-xprop-fault:
+	rm -rf $(XPROP)/fault && mkdir -p $(XPROP)/fault && cp -r rtl $(XPROP)/fault/
+	patch -d $(XPROP)/fault -p1 < tests/cases/xprop_toggle_without_clear.patch
+	$(call XPROP_RUN,$(XPROP)/fault,$(addprefix $(XPROP)/fault/,$(RTL)))
+	grep -q '^XPROP FAIL' $(XPROP)/fault/run.log
+	@echo "four-state check fails on the toggle without its clear as expected"
