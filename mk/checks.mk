@@ -82,3 +82,39 @@ check-xprop-fault:
 	$(call XPROP_RUN,$(XPROP)/fault,$(addprefix $(XPROP)/fault/,$(RTL)))
 	grep -q '^XPROP FAIL' $(XPROP)/fault/run.log
 	@echo "four-state check fails on the toggle without its clear as expected"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Shift mode on a netlist written from SCAN_ODB: every chain must return
+# its input after its length in flip-flops.
+SCAN_ODB  ?= $(RESULTS)/6_final.odb
+SCAN_DIR  := build/scan
+KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_RUN   = tclsh flow/checks/cell_models.tcl $(1)/netlist.v $(1)/cells.v && \
+  iverilog -g2012 -o $(1)/scan.vvp -s pcu_scan_tb $(1)/netlist.v $(1)/cells.v $(KIT_CELLS) \
+    model/fakeram7_128x64.sv tb/pcu_scan_tb.sv > $(1)/compile.log 2>&1 && \
+  timeout 1800 vvp -n $(1)/scan.vvp > $(1)/run.log 2>&1; \
+  tail -14 $(1)/run.log
+
+.PHONY: check-scan check-scan-fault
+
+check-scan:
+	mkdir -p $(SCAN_DIR)/good
+	echo 'read_db $(SCAN_ODB); write_verilog $(SCAN_DIR)/good/netlist.v' > $(SCAN_DIR)/good/write.tcl
+	$(OPENROAD) $(SCAN_DIR)/good/write.tcl > $(SCAN_DIR)/good/write.log 2>&1
+	$(call SCAN_RUN,$(SCAN_DIR)/good)
+	grep -q '^SCAN PASS' $(SCAN_DIR)/good/run.log
+
+# A netlist with chain 3 cut must fail.
+check-scan-fault:
+	mkdir -p $(SCAN_DIR)/fault
+	SCAN_ODB=$(SCAN_ODB) BAD_NETLIST=$(SCAN_DIR)/fault/netlist.v $(OPENROAD) tests/cases/scan_break.tcl \
+	  > $(SCAN_DIR)/fault/write.log 2>&1
+	$(call SCAN_RUN,$(SCAN_DIR)/fault)
+	grep -q '^SCAN FAIL' $(SCAN_DIR)/fault/run.log
+	grep -q '^SCAN chain 3: scan_out does not follow scan_in' $(SCAN_DIR)/fault/run.log
+	@echo "scan shift check fails on the cut chain as expected"

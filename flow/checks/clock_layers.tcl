@@ -1,0 +1,112 @@
+# ============================================================================
+# clock_layers.tcl  Layers of the clock nets above the leaf level
+# ============================================================================
+# Every clock net from a clock port through the last buffer level before
+# the flip-flops must be routed on M6 and M7. Only vias and their landing
+# pads may use other layers, so a wire shape on another layer longer than
+# the via enclosure (LANDING um) fails the net.
+
+if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+  puts "FAIL setup: CHECK_ODB is not set or does not exist"
+  exit 1
+}
+read_db $::env(CHECK_ODB)
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set landing 0.3
+
+# ----------------------------------------------------------------------------
+# Clock networks
+# ----------------------------------------------------------------------------
+
+# A tree cell passes the clock on: buffers, inverters and clock gates. Any
+# other clock pin is a sink.
+proc tree_output {iterm} {
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin    [[$iterm getMTerm] getName]
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
+    return [[$inst findITerm Y] getNet]
+  }
+  if {[string match ICG* $master] && $pin eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return ""
+}
+
+set upper {}
+set leaves 0
+foreach port {core_clk ring_clk} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set next [tree_output $iterm]
+      if {$next ne "" && $next ne "NULL"} {
+        set drives_tree 1
+        lappend queue $next
+      }
+    }
+    if {$drives_tree} {
+      lappend upper $net
+    } else {
+      incr leaves
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Wire layers
+# ----------------------------------------------------------------------------
+
+set failed_nets {}
+set unrouted {}
+set total 0.0
+foreach net $upper {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend unrouted [$net getName]
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $iterator begin $wire
+  set worst 0.0
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
+      set total [expr {$total + $length}]
+      if {$layer ni {M6 M7} && $length > $worst} {
+        set worst $length
+        set worst_layer $layer
+      }
+    }
+  }
+  if {$worst > $landing} {
+    lappend failed_nets [format "%s (%.2f um on %s)" [$net getName] $worst $worst_layer]
+  }
+}
+
+set detail [format "%d nets above the leaves, %d leaf nets, %.0f um of wire" [llength $upper] $leaves $total]
+if {[llength $upper] == 0 || [llength $unrouted] > 0} {
+  puts "FAIL clock_layers: $detail, unrouted: [lrange $unrouted 0 9]"
+  exit 1
+} elseif {[llength $failed_nets] > 0} {
+  puts "FAIL clock_layers: $detail, [llength $failed_nets] with wire off M6 and M7:"
+  foreach entry [lrange $failed_nets 0 19] {
+    puts "  $entry"
+  }
+  exit 1
+}
+puts "PASS clock_layers: $detail, all on M6 and M7 apart from vias"
