@@ -43,14 +43,19 @@ define stamp
 endef
 
 SYNTH_INPUTS     := design.json $(RTL) flow/config.mk flow/constraints/func.sdc
-FLOORPLAN_INPUTS := $(RESULTS)/1_synth.done flow/scripts/scan_swap.tcl \
+OUTLINE_INPUTS   := $(RESULTS)/1_synth.done flow/scripts/outline.tcl
+FLOORPLAN_INPUTS := $(RESULTS)/outline.mk flow/scripts/scan_swap.tcl \
                     flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl
 GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tcl \
-                    flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl
+                    flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
+                    flow/scripts/scan_enable.tcl
 PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.tcl
 
 $(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE))
+
+$(RESULTS)/outline.inputs: $(OUTLINE_INPUTS) FORCE
+	$(call stamp,$(OUTLINE_INPUTS))
 
 $(RESULTS)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -80,6 +85,12 @@ $(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
 	      END { printf "synth: %d cells, %d flip-flops, %.0f um2\n", cells, flops, area }' \
 	  $(REPORTS)/synth_stat.txt
 	cp $< $@
+
+# Core and die areas for the floorplan, as a fragment that config.mk reads
+$(RESULTS)/outline.mk: $(RESULTS)/outline.inputs
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/outline.tcl RUN_LOG_NAME_STEM=1_outline
+	test -s $@
 
 $(RESULTS)/2_floorplan.done: $(RESULTS)/2_floorplan.inputs
 	$(ORFS) do-floorplan
@@ -121,3 +132,4 @@ ci-place: $(RESULTS)/3_3_place_gp.done
 # ============================================================================
 
 include mk/checks.mk
+include mk/views.mk

@@ -118,3 +118,55 @@ check-scan-fault:
 	grep -q '^SCAN FAIL' $(SCAN_DIR)/fault/run.log
 	grep -q '^SCAN chain 3: scan_out does not follow scan_in' $(SCAN_DIR)/fault/run.log
 	@echo "scan shift check fails on the cut chain as expected"
+
+# ----------------------------------------------------------------------------
+# Checks of the routed block
+# ----------------------------------------------------------------------------
+
+FINAL_ODB  := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+CHECKS_OUT := build/checks
+CORNERS_ALL := SS TT FF
+MODES_ALL   := func shift
+
+.PHONY: own-checks check-clock-layers check-aging-slack check-clock-slew check-vt-share
+
+check-clock-layers:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) flow/checks/clock_layers.tcl | tee $(CHECKS_OUT)/clock_layers.log
+
+check-aging-slack:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=SS CHECK_MODE=func \
+	  CHECK_REPORT=$(CHECKS_OUT)/aging_paths.rpt \
+	  $(OPENROAD) flow/checks/aging_slack.tcl | tee $(CHECKS_OUT)/aging_slack.log
+
+check-clock-slew:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for corner in $(CORNERS_ALL); do for mode in $(MODES_ALL); do \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    $(OPENROAD) flow/checks/clock_slew.tcl > $(CHECKS_OUT)/clock_slew_$${corner}_$${mode}.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL' $(CHECKS_OUT)/clock_slew_$${corner}_$${mode}.log || { echo "FAIL clock_slew/$$corner/$$mode: no verdict"; status=1; }; \
+	done; done; exit $$status
+
+check-vt-share:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) flow/checks/vt_share.tcl | tee $(CHECKS_OUT)/vt_share.log
+
+# The project's own checks of the routed block, each run even when another
+# fails
+OWN_CHECKS := check-clock-layers check-aging-slack check-clock-slew check-vt-share \
+  check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault
+
+check-floorplan-final:
+	@mkdir -p $(CHECKS_OUT)
+	PLACED_ODB=$(FINAL_ODB) $(FLOORPLAN_RULES) | tee $(CHECKS_OUT)/floorplan_rules.log
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -34,7 +34,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model for the top is written without drivers, which it would
+# otherwise count into every arc.
+if {![info exists ::env(VIEW_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
