@@ -427,7 +427,10 @@ synchronizer on ``core_clk``. While the core domain is in reset:
   the 4th rising edge of ``core_clk`` after ``core_rst_n`` falls (the 5th
   where the synchronizer's first stage resolves late), and ``phv_ready``
   falls at that same edge, so no PHV is accepted while the core domain is in
-  reset. A PHV accepted before that and not yet
+  reset. A PHV accepted at the entry edge itself, with ``phv_ready`` still
+  high in the cycle before it, is the last one taken and is not delivered.
+  Under section 3.7 a PHV is counted exactly when it was accepted at or
+  before the last edge before ``core_rst_n`` falls. A PHV accepted before that and not yet
   delivered is either delivered correctly at its fixed latency or not at
   all.
 - A pending command is ended with the outcome ABORTED and has no effect.

@@ -15,6 +15,8 @@ package pcu_model;
   localparam int PROGRAMS       = 64;
   localparam int WORDS          = 128;
   localparam int LATENCY        = 9;
+  localparam int ENTRY_EDGE     = 4;
+  localparam int DECODE_EDGE    = 3;
 
   localparam logic [2:0] OP_STATUS    = 3'd0;
   localparam logic [2:0] OP_WRITE     = 3'd1;
@@ -319,6 +321,20 @@ package pcu_model;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Counting at a core reset
+  // --------------------------------------------------------------------------
+
+  // Edge at which the core domain enters reset, from the last core_clk edge before core_rst_n falls
+  function automatic longint entry_edge_after(longint fall_edge);
+    return fall_edge + ENTRY_EDGE;
+  endfunction
+
+  // A PHV is counted when the core domain is still out of reset after its decode edge
+  function automatic bit counted_before_reset(longint accept_edge, longint entry_edge);
+    return accept_edge + DECODE_EDGE < entry_edge;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Architectural state
   // --------------------------------------------------------------------------
 
@@ -545,6 +561,11 @@ package pcu_model;
     lookup   = lookup_words(phv, words);
     if (!lookup.result.ecc_error || lookup.corrected || !lookup.uncorrectable) failures++;
     if (lookup.result.microcode != {57'h1, 57'h1}) failures++;
+
+    // Counting by the last edge before core_rst_n falls
+    if (!counted_before_reset(100, entry_edge_after(100))) failures++;
+    if (counted_before_reset(101, entry_edge_after(100))) failures++;
+    if (entry_edge_after(100) != 104) failures++;
 
     // Replies in priority order
     if (reply_status(OP_STATUS, 1'b0, 1'b1) != ACCEPTED) failures++;

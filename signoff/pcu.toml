@@ -25,3 +25,46 @@ sdc  = ["flow/constraints/shift.sdc"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_agent.u_node.command_toggle", "u_agent.u_executor.result_toggle", "u_agent.u_executor.core_ready"]
+reason = "command and result toggles and the core ready level between core_clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_agent.u_node.command_opcode", "u_agent.u_node.command_macro", "u_agent.u_node.command_program",
+          "u_agent.u_node.command_version", "u_agent.u_node.command_data", "u_agent.u_executor.result_word",
+          "u_agent.u_executor.result_status", "u_agent.u_executor.result_outcome"]
+reason = "command and result words held stable until their toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["shift"]
+reason = "scan shift passes from ring_clk to core_clk through a lockup latch; the tester drives both clocks in phase"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, chains and lockup latches are added at layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ring_clk to core_clk"

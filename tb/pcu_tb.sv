@@ -1129,6 +1129,18 @@ module pcu_tb;
       read_register(3'd3, 6'(random32()));
     endtask
 
+    // STATUS pages unchanged since the last READ or READ_REG
+    task automatic check_result_kept(string context_text);
+      logic [63:0] value;
+
+      read_page(1'b0, 1'b0, value);
+      if (value != model.result_word) begin
+        fail($sformatf("%s: STATUS page 0 is %h, expected %h", context_text, value, model.result_word));
+      end
+      read_page(1'b1, 1'b0, value);
+      check_page1(value, core_ready_view($realtime), 1'b0, context_text);
+    endtask
+
     task automatic clear_aborted();
       logic [63:0] value;
 
@@ -1346,6 +1358,93 @@ module pcu_tb;
         read_register(3'd4, configured[random_below(configured.size())]);
       end
       read_word(3'(random32()), configured[random_below(configured.size())], 1'(random32()));
+    endtask
+
+    function automatic int within_burst(int count, int burst);
+      return (count < 0) ? 0 : ((count > burst) ? burst : count);
+    endfunction
+
+    // Error counters over a core reset whose core_rst_n falls at one packet of a burst
+    task automatic count_over_reset(logic [5:0] program_id, int burst, int position);
+      longint      first_edge;
+      longint      fall_edge;
+      longint      entry_edge;
+      longint      accepts_before;
+      int          accepted_early;
+      int          accepted;
+      int          expected_early;
+      int          expected_accepted;
+      int          counted;
+      realtime     offer_time;
+      realtime     fall_time;
+      logic [15:0] corrected_before;
+      logic [15:0] uncorrectable_before;
+      logic [63:0] value;
+
+      set_traffic(TRAFFIC_OFF, 0);
+      check_counters();
+      corrected_before     = model.corrected_count;
+      uncorrectable_before = model.uncorrectable_count;
+
+      // Burst accepted from first_edge on, core_rst_n falling in the cycle before edge first_edge + position.
+      // The burst starts four edges ahead so that a fall two cycles before it is still to come.
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      first_edge     = core_edge + 4;
+      offer_time     = last_core_edge_time + (real'(first_edge - core_edge) - 1.5) * core_period;
+      fall_time      = last_core_edge_time + (real'(first_edge - core_edge) + real'(position) - 0.5) * core_period;
+      accepts_before = accept_count;
+      fork
+        begin
+          #(offer_time - $realtime);
+          for (int i = 0; i < burst; i++) begin
+            directed_offers.push_back('{phv: random_phv(), program_id: program_id, directed: 0});
+          end
+        end
+        begin
+          #(fall_time - $realtime);
+          assert_core_reset();
+          fall_edge      = core_edge;
+          accepted_early = int'(accept_count - accepts_before);
+        end
+      join
+      if (fall_edge != first_edge + position - 1) begin
+        fail("bench timing: core_rst_n did not fall in the planned cycle");
+      end
+      entry_edge = entry_edge_after(fall_edge);
+      #(core_assert_time + RESET_MIN_NS - $realtime);
+      release_core_reset(1'b0);
+      wait_core_ready();
+      accepted = int'(accept_count - accepts_before);
+
+      // phv_ready is high through the cycle that ends at the entry edge and low after it
+      expected_early    = within_burst(position, burst);
+      expected_accepted = within_burst(int'(entry_edge - first_edge) + 1, burst);
+      if (accepted_early != expected_early || accepted != expected_accepted) begin
+        fail($sformatf("core_rst_n falling %0d cycles into a burst: %0d packets accepted before it and %0d in all, %s",
+                       position, accepted_early, accepted,
+                       $sformatf("expected %0d and %0d", expected_early, expected_accepted)));
+      end
+
+      // Packets decoded after the entry edge are not counted
+      counted = 0;
+      for (int i = 0; i < accepted; i++) begin
+        if (counted_before_reset(first_edge + i, entry_edge)) counted++;
+      end
+      query_register(3'd0, program_id, value);
+      if (value != 64'(corrected_before) + 64'(counted)) begin
+        fail($sformatf("corrected counter %0d after a core reset in a burst, expected %0d (%0d of %0d packets counted)",
+                       value, 64'(corrected_before) + 64'(counted), counted, accepted));
+      end
+      model.corrected_count = value[15:0];
+      corrected_doubt       = 0;
+      query_register(3'd1, program_id, value);
+      if (value != 64'(uncorrectable_before)) begin
+        fail($sformatf("uncorrectable counter %0d after a core reset in a burst, expected %0d", value,
+                       uncorrectable_before));
+      end
+      model.uncorrectable_count = value[15:0];
+      uncorrectable_doubt       = 0;
     endtask
 
     // ==========================================================================
@@ -1643,6 +1742,11 @@ module pcu_tb;
       plant_program(program_id, words);
       send_packets(program_id, 25);
       check_counters();
+
+      // Counting at a core reset, core_rst_n falling before, within and after a burst
+      for (int position = -2; position <= 7; position++) begin
+        count_over_reset(program_id, 5, position);
+      end
       programs = configured;
       programs.push_back(program_id);
       set_programs(programs);
@@ -2025,6 +2129,9 @@ module pcu_tb;
       program_words_t words;
       logic [2:0]     skipped;
       logic [2:0]     retried;
+      logic [5:0]     corrected_program;
+      logic [5:0]     uncorrectable_program;
+      word_t          planted [MACROS];
 
       // Pages after power-up
       read_page(1'b0, 1'b0, value);
@@ -2053,6 +2160,67 @@ module pcu_tb;
         read_register(3'(select), configured[random_below(configured.size())]);
       end
       check_counters();
+
+      // Written masks of every program, one of them partial
+      for (int p = 0; p < PROGRAMS; p++) begin
+        read_register(3'd4, 6'(p));
+      end
+
+      // Programs whose packets move one counter each
+      corrected_program = unconfigured_program();
+      for (int m = 0; m < MACROS; m++) planted[m] = with_errors(random_data(), m == 5 ? 29 : -1, -1, -1);
+      plant_program(corrected_program, planted);
+      do begin
+        uncorrectable_program = unconfigured_program();
+      end while (uncorrectable_program == corrected_program);
+      for (int m = 0; m < MACROS; m++) planted[m] = with_errors(random_data(), m == 2 ? 6 : -1, m == 2 ? 47 : -1, -1);
+      plant_program(uncorrectable_program, planted);
+
+      // Result word of READ_REG held while the counter moves and through WRITE, WRITE_RAW and ACTIVATE
+      set_traffic(TRAFFIC_OFF, 0);
+      check_counters();
+      read_register(3'd0, corrected_program);
+      send_packets(corrected_program, 12);
+      check_result_kept("packets after READ_REG of the corrected counter");
+      write_word(3'(random32()), configured[0], random_data());
+      check_result_kept("WRITE after READ_REG of the corrected counter");
+      send_packets(corrected_program, 12);
+      check_result_kept("packets after the WRITE");
+      read_register(3'd1, uncorrectable_program);
+      send_packets(uncorrectable_program, 12);
+      write_raw(3'(random32()), configured[0], secded_encode(random_data()));
+      check_result_kept("WRITE_RAW after READ_REG of the uncorrectable counter");
+      write_program(configured[1], random_program());
+      read_register(3'd0, corrected_program);
+      send_packets(corrected_program, 12);
+      activate(configured[1]);
+      if (command_outcome != OUTCOME_DONE) fail("ACTIVATE with a full mask not done");
+      check_result_kept("ACTIVATE after READ_REG of the corrected counter");
+      read_register(3'd1, uncorrectable_program);
+      send_packets(uncorrectable_program, 12);
+      activate(configured[1]);
+      if (command_outcome != OUTCOME_INCOMPLETE) fail("ACTIVATE with an empty mask not refused");
+      check_result_kept("refused ACTIVATE after READ_REG of the uncorrectable counter");
+
+      // Decode status of READ held in the same way
+      read_word(3'd5, corrected_program, model.active[corrected_program]);
+      send_packets(uncorrectable_program, 12);
+      write_word(3'(random32()), configured[0], random_data());
+      check_result_kept("WRITE after a corrected READ");
+      read_word(3'd2, uncorrectable_program, model.active[uncorrectable_program]);
+      send_packets(corrected_program, 12);
+      activate(configured[1]);
+      check_result_kept("ACTIVATE after an uncorrectable READ");
+
+      // READ after READ_REG gives the stored word
+      read_register(3'd0, corrected_program);
+      send_packets(corrected_program, 12);
+      read_word(3'd5, corrected_program, model.active[corrected_program]);
+      send_packets(corrected_program, 12);
+      check_result_kept("packets after READ that followed READ_REG");
+      check_counters();
+      set_programs(configured);
+      set_traffic(TRAFFIC_RANDOM, 20);
 
       // A second command while one pends is refused and does nothing
       set_traffic(TRAFFIC_UNBROKEN, 0);
