@@ -299,13 +299,62 @@ input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 11 Verification
 ===============
 
-The reference model follows the PCU Interface Specification at command and
-packet level. The self-checking testbench drives the ports only and compares
-every output with the model. Its runs are listed in the test plan, and each
-design review case is mapped to a run in the design review record.
+11.1 Testbench
+--------------
 
-The project's own scripts measure what the sign-off command does not: the
-clock-layer rule, setup slack with and without the aging derate, the clock
-transition at every tree pin, the SLVT share, the starting utilization, the
-scan shift through each chain, a four-state reset simulation, and the
-floorplan and scan rules held in CI.
+The reference model (``model/pcu_model.sv``) follows the PCU Interface
+Specification at command and packet level. The self-checking testbench
+(``tb/pcu_tb.sv``) drives the ports only and compares every output with the
+model. Its runs are listed below. Each design review case is mapped to a run
+in the design review record.
+
+=================== =============================================================
+Run                 Content
+=================== =============================================================
+workload            back-to-back PHVs with ring traffic, throughput and latency
+swap                random traffic over all 64 programs with version swaps
+reset_core          core resets in traffic, swept over command transfers and
+                    packet bursts, counting at the reset edge (two seeds)
+reset_ring          ring resets in ring traffic, first message after release
+                    (two seeds)
+reset_joint         joint resets from random states, memory clear, resets
+                    handed over without overlap
+ecc                 single- and double-bit errors at every bit position,
+                    counters and saturation
+ring                every command, STATUS pages, BUSY, reserved opcodes,
+                    forwarding, ABORTED, result word hold, R1
+selectors           every selector and byte position, windows and enables
+slots               slot guard, idle slots, table sizes and wrap (R2, R3, R10)
+=================== =============================================================
+
+11.2 Mutants
+------------
+
+The sign-off mutant draw is caught at 28 of 30 over all modules and 18 of 20
+in control logic. Four survivors remain, and none can be seen at the ports.
+The correction of data bit 56 of a key layout word changes nothing, because
+that bit is reserved and ignored, and the decode flags do not depend on it.
+Three survivors hold the load enable of a read register high or also set it
+on write cycles. Read data is used only in the cycle after its own read, so
+the extra loads only cost power. The tool's proof did not finish on these
+four at the block's size, so they stand as survivors.
+
+11.3 Project checks
+-------------------
+
+The project's own scripts measure what the sign-off command does not. They
+are listed below with their bad inputs, on which each must fail.
+
+=========================== ============================================ ==========================================
+Check                       What it measures                             Bad input
+=========================== ============================================ ==========================================
+floorplan rules             utilization by footprint, outline, macro     pins swapped and a macro turned
+                            row, channels, halos, pin order and layers,
+                            chains
+four-state reset            no unknown output after reset (Icarus)       command toggle without its clear
+scan shift                  every chain shifts, lengths within one       chain 3 cut
+clock layers                upper clock nets on M6 and M7                none yet
+clock transition            every clock pin at 50 ps, 3 corners, 2 modes none yet
+aging slack                 setup at SS with and without aging           core clock of 600 ps
+SLVT share                  at most 28% of cells                         none yet
+=========================== ============================================ ==========================================

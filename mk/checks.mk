@@ -155,7 +155,7 @@ check-vt-share:
 
 # The project's own checks of the routed block, each run even when another
 # fails
-OWN_CHECKS := check-clock-layers check-aging-slack check-clock-slew check-vt-share \
+OWN_CHECKS := check-clock-layers check-aging-slack check-aging-slack-fault check-clock-slew check-vt-share check-vt-share-fault \
   check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault
 
 check-floorplan-final:
@@ -170,3 +170,22 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Bad inputs of the routed-block checks
+.PHONY: check-vt-share-fault check-aging-slack-fault
+
+check-vt-share-fault:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECKS_OUT)/all_slvt.odb $(OPENROAD) tests/cases/vt_all_slvt.tcl > $(CHECKS_OUT)/all_slvt.log 2>&1
+	! CHECK_ODB=$(CHECKS_OUT)/all_slvt.odb $(OPENROAD) flow/checks/vt_share.tcl > $(CHECKS_OUT)/vt_share_fault.log 2>&1
+	grep -q '^FAIL vt_share' $(CHECKS_OUT)/vt_share_fault.log
+	@echo "SLVT share check fails on the all-SLVT block as expected"
+
+# A core clock of 600 ps must leave negative slack.
+check-aging-slack-fault:
+	@mkdir -p $(CHECKS_OUT)
+	! CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=SS CHECK_MODE=func \
+	  CHECK_SDC=tests/cases/core_clock_600ps.sdc CHECK_REPORT=$(CHECKS_OUT)/aging_fault_paths.rpt \
+	  $(OPENROAD) flow/checks/aging_slack.tcl > $(CHECKS_OUT)/aging_slack_fault.log 2>&1
+	grep -q '^FAIL aging_slack' $(CHECKS_OUT)/aging_slack_fault.log
+	@echo "aging slack check fails at a 600 ps clock as expected"

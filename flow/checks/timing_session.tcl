@@ -35,5 +35,9 @@ set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE)   $role
 set ::clock_tree_built 1
-read_sdc flow/constraints/$mode.sdc
+set sdc flow/constraints/$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
