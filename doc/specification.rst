@@ -356,5 +356,5 @@ scan shift                  every chain shifts, lengths within one       chain 3
 clock layers                upper clock nets on M6 and M7                none yet
 clock transition            every clock pin at 50 ps, 3 corners, 2 modes none yet
 aging slack                 setup at SS with and without aging           core clock of 600 ps
-SLVT share                  at most 28% of cells                         none yet
+SLVT share                  at most 28% of cells                         every LVT cell turned to SLVT
 =========================== ============================================ ==========================================
