@@ -50,6 +50,11 @@ GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tc
                     flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
                     flow/scripts/scan_enable.tcl
 PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.tcl
+CTS_INPUTS       := $(RESULTS)/3_place.done flow/backend.mk flow/scripts/cts_pre.tcl \
+                    flow/scripts/cts_post.tcl
+GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl
+ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done
+FINISH_INPUTS    := $(RESULTS)/5_route.done flow/scripts/final_report_pre.tcl
 
 $(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE))
@@ -66,16 +71,32 @@ $(RESULTS)/3_3_place_gp.inputs: $(GLOBAL_INPUTS) FORCE
 $(RESULTS)/3_place.inputs: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
+$(RESULTS)/4_cts.inputs: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(RESULTS)/5_1_grt.inputs: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(RESULTS)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place cts global-route route finish
 
 synth: $(RESULTS)/1_synth.done
 floorplan: $(RESULTS)/2_floorplan.done
 global-place: $(RESULTS)/3_3_place_gp.done
 place: $(RESULTS)/3_place.done
+cts: $(RESULTS)/4_cts.done
+global-route: $(RESULTS)/5_1_grt.done
+route: $(RESULTS)/5_route.done
+finish: $(RESULTS)/6_final.done
 
 $(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -104,20 +125,67 @@ $(RESULTS)/3_place.done: $(RESULTS)/3_place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $< $@
 
+$(RESULTS)/4_cts.done: $(RESULTS)/4_cts.inputs
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $< $@
+
+$(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
+	$(ORFS) do-5_1_grt
+	cp $< $@
+
+# Detailed routing and filler cells
+$(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Final database, netlist, extraction and GDS
+$(RESULTS)/6_final.done: $(RESULTS)/6_final.inputs
+	$(ORFS) do-finish do-gds
+	test -s $(RESULTS)/6_final.odb
+	test -s $(RESULTS)/6_final.gds
+	cp $< $@
+
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: place-report ci-place
+.PHONY: place-report cts-report global-route-report route-report final-report ci-place
 
-# Slack at SS with and without aging, the worst endpoints, and a picture
+# Size, slack at SS with and without aging, hold at FF, and from the tree on
+# clock transition and skew, for the database that a stage has written
+define report_stage
+	rm -f $(REPORTS)/$(1)_timing.rpt
+	REPORT_STAGE=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_report
+	test -s $(REPORTS)/$(1)_timing.rpt
+endef
+
 place-report: $(RESULTS)/3_place.done
-	rm -f $(REPORTS)/3_place_timing.rpt $(REPORTS)/3_place.png
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
-	test -s $(REPORTS)/3_place_timing.rpt
+	$(call report_stage,3_place)
+	rm -f $(REPORTS)/3_place.png
 	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/scripts/place_image.tcl
 	test -s $(REPORTS)/3_place.png
+
+cts-report: $(RESULTS)/4_cts.done
+	$(call report_stage,4_cts)
+
+# Overflow is in the stage's own log and congestion report
+global-route-report: $(RESULTS)/5_1_grt.done
+	$(call report_stage,5_1_grt)
+	grep -E 'GRT-0(096|101)|Total overflow|overflow' $(WORK_HOME)/logs/asap7/pcu/base/5_1_grt.log | tail -5
+
+route-report: $(RESULTS)/5_route.done
+	$(call report_stage,5_route)
+	grep -E 'DRT-0199|violations' $(WORK_HOME)/logs/asap7/pcu/base/5_2_route.log | tail -3
+
+final-report: $(RESULTS)/6_final.done
+	$(call report_stage,6_final)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=6_clock_layers
+	rm -f $(REPORTS)/6_final.png
+	ODB_FILE=$(RESULTS)/6_final.odb IMAGE_FILE=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/scripts/route_image.tcl
+	test -s $(REPORTS)/6_final.png
 
 # Constraints, macros and supplies after global placement, then the early
 # sign-off run on that database

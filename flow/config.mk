@@ -51,10 +51,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(LIB_DIR)/asap7sc7p5t
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core twice as wide as high, margins in the same ratio
-export CORE_UTILIZATION  = 48
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16 2.16 4.32 4.32
+# CORE_AREA and DIE_AREA come from the synthesized netlist's LEF footprint
+# at 48%, written by the outline step after synthesis.
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/outline.mk
 
 # Flip-flops become scan flip-flops before the macros' channels are filled,
 # since the swap rebuilds each instance.
@@ -65,8 +64,10 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Clock nets above the leaf level stay on M6 and M7.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -81,3 +82,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there redoes the flow from the clock tree on
+include $(FLOW_DIR)/backend.mk

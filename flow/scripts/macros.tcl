@@ -76,6 +76,14 @@ for {set p 0} {$p < 4} {incr p} {
   lappend channels [list $west $east]
 }
 
+# Placement halos
+# One micron all round, as the rows are cut, so that no cell abuts a
+# memory's pins or obstruction.
+set halo [expr {1 * $dbu}]
+foreach inst $memories {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
 # ----------------------------------------------------------------------------
 # Read-register channels
 # ----------------------------------------------------------------------------

@@ -1,16 +1,12 @@
 # ============================================================================
 # scan_stitch.tcl  Stitch scan chains by placement
 # ============================================================================
-# Scan flip-flops are ordered along a serpentine over the placed core, ring
-# domain first, and cut into balanced chains. A lockup latch, clocked by the
-# launching domain and open while that clock is low, goes where a chain passes
-# from ring_clk to core_clk. SDFH has only QN, so each stage inverts the
-# shifted data.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
 set chains 12
-set band   [expr {[$block getDbUnitsPerMicron] * 5}]
 
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flip-flop
@@ -62,86 +58,136 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages
 # ----------------------------------------------------------------------------
 
-# A first stage samples a reset pin or a flip-flop of the other clock. It
+# Source of a net behind port buffers, repeaters and inverters: a port name,
+# an instance, or nothing
+proc net_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A first stage samples a reset port or a flip-flop of the other clock. It
 # must not end a chain, because its output may be metastable.
 proc first_stage {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  set source [net_source [[$inst findITerm D] getNet]]
+  if {$source in {core_rst_n ring_rst_n}} {
+    return 1
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in {core_rst_n ring_rst_n}} {
-      return 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[dict exists $domain $driver] && [dict get $domain $driver] ne [dict get $domain $inst]} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]}]
 }
 
 # ----------------------------------------------------------------------------
-# Serpentine order
+# Chain order
 # ----------------------------------------------------------------------------
 
-proc serpentine {insts band} {
-  set keyed {}
-  foreach inst $insts {
+# Each chain takes a strip of the core, south to north, so that it starts
+# and ends under the north edge, where the scan ports are. It runs south
+# along the west half of its strip and back north along the east half.
+proc loop_order {insts} {
+  set keyed [lsort -integer -index 1 [lmap inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $entry 2]
-  }
-  return $order
+    list $inst $x $y
+  }]]
+  set half [expr {[llength $keyed] / 2}]
+  set west [lsort -integer -decreasing -index 2 [lrange $keyed 0 [expr {$half - 1}]]]
+  set east [lsort -integer -index 2 [lrange $keyed $half end]]
+  return [lmap entry [concat $west $east] {lindex $entry 0}]
 }
 
-set ring_flops {}
-set core_flops {}
-foreach inst $flops {
-  if {[dict get $domain $inst] eq "ring_clk"} {
-    lappend ring_flops $inst
-  } else {
-    lappend core_flops $inst
-  }
-}
-set order [concat [serpentine $ring_flops $band] [serpentine $core_flops $band]]
-
-# ----------------------------------------------------------------------------
-# Balanced chains
-# ----------------------------------------------------------------------------
-
-set total [llength $order]
+set by_x  [lmap entry [lsort -integer -index 1 [lmap inst $flops {
+  list $inst [lindex [$inst getLocation] 0]
+}]] {lindex $entry 0}]
+set total [llength $by_x]
 set base  [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set start 0
-set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 
+# The ring flip-flops of a strip come first, so that a chain changes clock
+# at most once.
+set chain_members {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set members [lrange $order $start [expr {$start + $length - 1}]]
+  set strip  [lrange $by_x $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Keep a synchronizer first stage off the chain end
-  set last [lindex $members end]
-  if {[first_stage $last $domain]} {
-    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  set ring_part {}
+  set core_part {}
+  foreach inst $strip {
+    if {[dict get $domain $inst] eq "ring_clk"} {
+      lappend ring_part $inst
+    } else {
+      lappend core_part $inst
+    }
   }
+  set members [concat [loop_order $ring_part] [loop_order $core_part]]
 
-  set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$source_net eq "NULL"} {
-    set source_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $source_net
+  # The nearest flip-flop that is no first stage moves to the chain end
+  for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+    if {![first_stage [lindex $members $i] $domain]} {
+      break
+    }
   }
+  if {$i < 0} {
+    error "scan_stitch: chain $chain holds only synchronizer first stages"
+  }
+  set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+  lappend chain_members $members
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# A port buffer stands one row inside the core, under its pin
+proc place_at_port {inst bterm core} {
+  set box [$bterm getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lindex $chain_members $chain]
+
+  # Scan input and its port buffer
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set in_net  [$in_term getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_term connect $in_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  set source_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $source_net
+  place_at_port $buffer $in_term $core
+
+  # Flip-flops, with a lockup latch where the clock changes
+  # The latch is clocked by the launching domain and open while that clock
+  # is low. SDFH has only QN, so each stage inverts the shifted data.
   set previous_domain ""
   set previous ""
   foreach inst $members {
@@ -166,11 +212,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_domain $this_domain
   }
 
-  # Scan output port
+  # Scan output and its port buffer
+  # Synthesis ties the unstitched output low, and the tie cell goes.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_term getNet]
   $out_term disconnect
-  $out_term connect $source_net
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]
@@ -182,6 +228,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  utl::report "scan_stitch: chain $chain has $length flip-flops, ends on [[lindex $members end] getName]"
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $source_net
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $out_net
+  $out_term connect $out_net
+  place_at_port $buffer $out_term $core
+
+  set first [lindex $members 0]
+  set last  [lindex $members end]
+  utl::report [format "scan_stitch: chain %d has %d flip-flops, %s to %s, ends on %s" \
+    $chain [llength $members] [dict get $domain $first] [dict get $domain $last] [$last getName]]
 }
 utl::report "scan_stitch: $total flip-flops on $chains chains"

@@ -1,0 +1,36 @@
+# ============================================================================
+# backend.mk  Clock tree, routing and finishing settings of the PCU
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder's dummy loads are CKINVDCx20 inverters, whose input
+# alone breaks the clock transition limit on a spread net.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                      -sink_clustering_size 16 -sink_clustering_max_diameter 20 -dont_use_dummy_load
+export PRE_CTS_TCL          = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/scripts/cts_post.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the constraints have been read
+# again against the built tree. The flow unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PCU_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
+
+# Repair
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl
