@@ -35,7 +35,7 @@ ci-function:
 # Floorplan and scan rules
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_RULES = FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk SCAN_CHAINS=12 \
+FLOORPLAN_RULES = SYNTH_ODB=$(RESULTS)/1_synth.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk SCAN_CHAINS=12 \
   $(OPENROAD) flow/checks/floorplan_rules.tcl
 
 check-floorplan: $(RESULTS)/3_3_place_gp.done

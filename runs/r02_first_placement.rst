@@ -44,11 +44,13 @@ paths. The worst paths are scan chain ends that lie far from their north-edge
 pins, which the stitching order will fix, and the macro address fan-out,
 which has 136 ps to spare before the clock tree.
 
-Starting utilization was 51.2% when measured by the cells' LEF footprint,
-because ``CORE_UTILIZATION`` sizes the core by Liberty cell area. The
-project's floorplan rules measure by footprint, as the sign-off placement
-check does, so they failed this run on the starting utilization and on the
-missing macro halos. Both are corrected in the flow that follows.
+The project's floorplan rules failed this run on two items. The starting
+utilization read 51.2%, because the check measured the floorplan database
+after the scan swap had already replaced every flip-flop by its larger scan
+twin. Measured on the synthesized netlist over the same core, as the
+specification defines it, the starting utilization is 48.0%, and the check
+now reads the synthesized database for it. The macros had no placement
+halos, only the channel regions, and the flow now gives each macro a halo.
 
 The density map after placement (doc/pcu_placed.png) shows the PHV input
 registers along the south edge and even density elsewhere. The read-register

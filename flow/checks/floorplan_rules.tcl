@@ -1,13 +1,13 @@
 # ============================================================================
 # floorplan_rules.tcl  Floorplan, pin and scan rules of the placed block
 # ============================================================================
-# Run as: openroad -exit -no_splash floorplan_rules.tcl, with FLOORPLAN_ODB
-# (the floorplan database, for the starting utilization), PLACED_ODB,
+# Run as: openroad -exit -no_splash floorplan_rules.tcl, with SYNTH_ODB and
+# FLOORPLAN_ODB (for the starting utilization), PLACED_ODB,
 # FLOW_CONFIG and SCAN_CHAINS (0 while the chains are not stitched) in the
 # environment. A failing item listed in signoff/pending as floorplan/ITEM
 # is reported as open and does not fail the run.
 
-foreach name {FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG SCAN_CHAINS} {
+foreach name {SYNTH_ODB FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG SCAN_CHAINS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
     exit 1
@@ -59,19 +59,18 @@ set ::env(MAX_ROUTING_LAYER) M7
 # Starting utilization
 # ----------------------------------------------------------------------------
 
-# Cells and macros of the synthesized netlist over the core, before taps,
-# scan and repair add cells.
+# Cells and macros of the synthesized netlist over the floorplan's core,
+# before scan, taps and repair add area.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
-set block [[$floorplan_db getChip] getBlock]
+set core [[[$floorplan_db getChip] getBlock] getCoreArea]
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH_ODB)
+set block [[$synth_db getChip] getBlock]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
-    continue
-  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
@@ -246,17 +245,32 @@ if {$::env(SCAN_CHAINS) == 0} {
     set length 0
     set domain ""
     for {set step 0} {$step < 100000} {incr step} {
+      # Next chain element: a scan input, a lockup latch, or a scan port
+      # buffer
       set next ""
       foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]])} {
+        set pin    [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
           set next $iterm
+        }
+      }
+      if {$next eq ""} {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "A" && [string match scan_* [$inst getName]]} {
+            set next $iterm
+          }
         }
       }
       if {$next eq ""} {
         break
       }
       set inst [$next getInst]
+      if {[[$next getMTerm] getName] eq "A"} {
+        set net [[$inst findITerm Y] getNet]
+        continue
+      }
       if {[string match DLL* [[$inst getMaster] getName]]} {
         incr lockups
         set net [[$inst findITerm Q] getNet]

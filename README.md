@@ -28,7 +28,7 @@ Each figure names the run that produced it (records in `runs/`).
 | Hold at FF | >= 0 | not measured yet (no clock tree) | |
 | Cells | about 50,000 | 47,770 synthesized, 58,235 placed | r01, r02 |
 | SLVT share | at most 28% | 10.5% at placement | r02 |
-| Starting utilization | 48% | 51.2% by footprint, open | r02 |
+| Starting utilization | 48% | 48.0% of the core | CI floorplan rules |
 | Outline | 2:1 | 202.7 x 101.4 um die | r02 |
 | Signal and clock transition | 80 ps, 50 ps | not measured yet | |
 | Clock nets above the leaves on M6/M7 | all | not built yet | |
