@@ -7,10 +7,13 @@
 # ----------------------------------------------------------------------------
 
 # The tree builder's dummy loads are CKINVDCx20 inverters, whose input
-# alone breaks the clock transition limit on a spread net.
+# alone breaks the clock transition limit on a spread net. Its double
+# spacing rule on the upper nets is left off, because the global router
+# otherwise drops it one net at a time in rounds of overflow iterations.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-                      -sink_clustering_size 16 -sink_clustering_max_diameter 20 -dont_use_dummy_load
+                      -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                      -dont_use_dummy_load -apply_ndr none
 export PRE_CTS_TCL          = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL         = $(FLOW_DIR)/scripts/cts_post.tcl
 

@@ -26,15 +26,11 @@ proc channel_group {inst} {
 # Clock transition
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves upper nets whose loads spread over 100 um, around
-# the memory row, with transitions up to 120 ps. Each net over the target
-# gets its loads split into groups of at most 12 pins within 30 um, each
-# behind a buffer of the tree's own type, with one more buffer half way
-# where a group lies over 50 um from the driver. A clock gate of drive 1 or
-# 2 is upsized instead of split. A clock port's net instead
-# gets one buffer under the pin, since the port's driver is fixed. Each pass
-# takes only the slow nets nearest the root, since their repair also
-# sharpens the transitions below them, and no net is split twice.
+# The tree builder leaves spread nets around the memory row at up to
+# 120 ps. A slow net's loads are regrouped behind buffers of the tree's own
+# type, with one more half way to a distant group. A weak clock gate is
+# upsized instead, and a clock port gets one buffer under its pin. Each pass
+# takes the slow nets nearest the root, and no net is split twice.
 source [file join [file dirname [info script]] clusters.tcl]
 
 set clock_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
