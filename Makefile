@@ -181,7 +181,7 @@ route-report: $(RESULTS)/5_route.done
 
 final-report: $(RESULTS)/6_final.done
 	$(call report_stage,6_final)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=6_clock_layers
+	$(MAKE) --no-print-directory check-clock-layers
 	rm -f $(REPORTS)/6_final.png
 	ODB_FILE=$(RESULTS)/6_final.odb IMAGE_FILE=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/scripts/route_image.tcl
