@@ -57,8 +57,8 @@ Port                   Dir   Width  Clock      Function
 ====================== ===== ====== ========== ==========================================
 
 Every output is driven from a register. ``scan_in`` and ``scan_out`` are
-joined to the chains at layout, where each ``scan_out`` bit is driven by the
-last flip-flop of its chain. In the RTL ``scan_out`` is 0 and ``scan_in`` is
+joined to the chains at layout, where each ``scan_out`` bit is driven
+through a port buffer by the last flip-flop of its chain. In the RTL ``scan_out`` is 0 and ``scan_in`` is
 unused.
 
 3 Packet Link
@@ -529,6 +529,7 @@ domain may then take the resets as joint while the ring domain does not.
 In functional mode ``scan_enable`` is 0. In shift mode ``scan_enable`` is 1
 and both clocks run at 100 MHz. Each of the 12 chains shifts from
 ``scan_in[n]`` to ``scan_out[n]`` by one flip-flop per clock edge of the
-chain's clock. Clock gates are transparent while ``scan_enable`` is 1. The
+chain's clock. The scan flip-flops pass on only their inverted output, so a
+bit that has passed n flip-flops leaves inverted n times. Clock gates are transparent while ``scan_enable`` is 1. The
 chains are built at layout, and chain lengths and order are given in the
 layout reports.

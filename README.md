@@ -12,30 +12,52 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Placed PCU, cell density](doc/pcu_placed.png)
 
-The block is **not signed off**. It is placed with its floorplan, power grid
-and scan chains; clock trees, routing and the full sign-off run are open.
+The picture is the cell density after placement (run r02): macro row on the
+north edge, PHV and output registers along the south pin band.
+
+The block is **not signed off**. It is synthesized, floorplanned, scanned,
+placed and clock-tree built. Global routing does not converge yet (21,353
+overflow, run r03), so there is no routed database, GDS or full sign-off
+run, and the RTL is not frozen.
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`).
+Each figure names the run that produced it (records in `runs/`). Timing
+figures before routing rest on estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 Mpps | 1000 Mpps | bench `+test=workload` |
 | Latency | 9 cycles, fixed | 9 cycles | bench `+test=workload` |
-| Core clock, SS 0.63 V 100 C | 1.0 ns, setup slack >= 0 | +31.4 ps at placement, ideal clocks | r02 |
-| Setup slack without aging | reported beside the above | +50.5 ps at placement | r02 |
-| Hold at FF | >= 0 | not measured yet (no clock tree) | |
-| Cells | about 50,000 | 47,770 synthesized, 58,235 placed | r01, r02 |
-| SLVT share | at most 28% | 10.5% at placement | r02 |
-| Starting utilization | 48% | 48.0% of the core | CI floorplan rules |
-| Outline | 2:1 | 202.7 x 101.4 um die | r02 |
-| Signal and clock transition | 80 ps, 50 ps | not measured yet | |
-| Clock nets above the leaves on M6/M7 | all | not built yet | |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +31.4 ps placed (ideal clocks); -25.1 ps after the clock tree | r02, r03 |
+| Setup slack at SS without aging | reported beside it | +50.5 ps placed; +13.5 ps after the clock tree | r02, r03 |
+| Hold at FF, fresh cells | >= 0 | +1.8 ps after the clock tree | r03 |
+| Clock transition | 50 ps at every clock pin | 76.1 ps at SS, 9 pins over | r03 |
+| Signal transition | 80 ps | not measured on a routed block | |
+| Clock nets above the leaves on M6/M7 | all | not routed yet | |
 | Static IR drop | 2% per rail | not measured yet | |
-| Scan | 12 chains within one flip-flop | 662/661 flip-flops, 1 lockup latch | r02 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI function run |
+| Cells | about 50,000 | 47,770 synthesized, 61,332 after the clock tree | r01, r03 |
+| SLVT share | at most 28% | 10.5% placed | r02 |
+| Starting utilization | 48% | 48.0% | CI floorplan rules |
+| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | CI floorplan rules |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 5 lockup latches | CI floorplan rules |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI function run |
 | Coverage | 90% lines and branches | 100% and 100% | CI function run |
+
+## Closed and open
+
+Closed: specification, interface and review record; reference model and
+self-checking testbench with all review cases; full-size RTL at the planned
+crossbar reach; constraints by mode; floorplan, pin order, power grid, scan
+chains and placement, held by CI; four-state reset and scan shift
+simulations with their bad inputs.
+
+Open, in order: global routing overflow in the PHV pin band and below the
+ring agent's gap (r03); clock transition and skew after the tree; the
+written-mask clock-gate enables at -25 ps with aging; detailed routing, GDS
+and the full sign-off run in both modes; static IR drop; RTL freeze and the
+outline as a locked goal; the hand-off views, which `make views` writes once
+a routed database exists.
 
 ## Building and testing
 
@@ -53,6 +75,10 @@ Other targets:
 | `make place-report` | slack at SS with and without aging, worst paths, placement picture |
 | `make ci-place` | flow through global placement, checks and early sign-off |
 | `make check-floorplan` | floorplan, pin, macro and scan rules of the placed block |
+| `make cts`, `make global-route`, `make route`, `make finish` | later flow stages |
+| `make own-checks` | the project's checks of the routed block |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
+| `make check-xprop`, `make check-scan` | four-state reset and scan shift simulations |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
