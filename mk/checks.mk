@@ -189,3 +189,20 @@ check-aging-slack-fault:
 	  $(OPENROAD) flow/checks/aging_slack.tcl > $(CHECKS_OUT)/aging_slack_fault.log 2>&1
 	grep -q '^FAIL aging_slack' $(CHECKS_OUT)/aging_slack_fault.log
 	@echo "aging slack check fails at a 600 ps clock as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the committed files to GDS, the sign-off command in both
+# modes, the project's own checks and the hand-off views. Each step runs even
+# when the one before it fails, and the verdicts are printed together.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory finish || status=1; \
+	signoff run signoff/pcu.toml -j $(NUM_CORES) --out build/signoff/pcu || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status

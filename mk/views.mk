@@ -8,7 +8,7 @@ VIEW_ENV   = FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef
 .PHONY: views
 
 # GDS, abstract, Liberty per corner, netlist, SPEF, constraints, pin order
-views: $(RESULTS)/6_final.odb
+views: $(RESULTS)/6_final.done
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) VIEW=layout $(OPENROAD) flow/scripts/write_views.tcl > $(VIEWS_DIR)/layout.log 2>&1
 	for corner in SS TT FF; do \
