@@ -60,22 +60,27 @@ at one PHV per cycle carry recirculation and configuration slots.
 The RTL has one module per file. The units and their contents are listed
 below.
 
-======================== ===================== ==================================================
-Unit                     Module                Content
-======================== ===================== ==================================================
-Input stage              ``pcu_input``         S1 registers for PHV, program and valid, ``phv_ready``
-Version select           ``pcu_version``       64-bit active-version register, 64:1 select, macro control mux
-Configuration banks      ``pcu_config_bank``   eight memory wrappers, read registers, eight SEC-DED decoders
-SEC-DED decoder          ``pcu_secded_decoder`` (64,57) syndrome, correction and flags
-PHV alignment            ``pcu_align``         three 768-bit stages, each clock-gated by its valid
-Key builder              ``pcu_key_builder``   two instances, 16 byte selectors of reach 96
-Hash                     ``pcu_hash``          two instances, CRC-16 with seed, mask, add modulo 2^20
-Output stage             ``pcu_output``        S9 registers, key and microcode delay lines
-Ring agent               ``pcu_ring_agent``    ring node, crossings, encoder, masks, counters, slot guard, memory clear
-SEC-DED encoder          ``pcu_secded_encoder`` (64,57) check bits for WRITE
-Reset unit               ``pcu_reset``         reset synchronizers and joint-reset filters
-Wrappers                 ``pcu_sram``, ``pcu_clock_gate``, ``pcu_sync`` memory, ICG and synchronizer
-======================== ===================== ==================================================
+========================= ======================== =====================================================
+Unit                      Module                   Content
+========================= ======================== =====================================================
+Input stage               ``pcu_input``            S1 registers for PHV, program and valid, ``phv_ready``
+Version select            ``pcu_version``          active-version register, version select, macro control
+Configuration banks       ``pcu_config_bank``      eight memory wrappers, read registers, eight decoders
+SEC-DED decoder           ``pcu_secded_decoder``   (64,57) syndrome, correction and flags
+PHV alignment             ``pcu_align``            three 768-bit stages, each clock-gated by its valid
+Key builder               ``pcu_key_builder``      two instances, 16 byte selectors of reach 96
+Hash                      ``pcu_hash``             two instances, CRC-16 with seed, mask, add modulo 2^20
+Output stage              ``pcu_output``           S9 registers, key and microcode delay lines
+Ring agent                ``pcu_ring_agent``       wiring of the three ring modules below
+Ring node                 ``pcu_ring_node``        ring registers, replies, STATUS, command issue, ABORTED
+Ring executor             ``pcu_ring_executor``    command execution, slot guard, memory clear, counters
+Written masks             ``pcu_ring_masks``       64 x 8 written masks behind 64 clock gates
+SEC-DED encoder           ``pcu_secded_encoder``   (64,57) check bits for WRITE
+Reset unit                ``pcu_reset``            reset synchronizers and joint-reset filters
+Wrappers                  ``pcu_sram``,            memory, ICG and synchronizer cells
+                          ``pcu_clock_gate``,
+                          ``pcu_sync``
+========================= ======================== =====================================================
 
 ``SELECTOR_REACH`` sets the size of the crossbar. It stays at the planned
 96, so every selector reaches every PHV byte, because the block comes out
