@@ -125,15 +125,15 @@ Each of the eight macros holds 128 words of 64 bits, addressed by
 ``{program, version}``. All eight are read together for every PHV, so one
 packet always sees one version. The assignment is below.
 
-====== =========================== ==================================
-Macro  Instance                    Content
-====== =========================== ==================================
-0, 1   ``u_bank.u_key_a_layout0/1`` key A selectors 0 to 7, 8 to 15
-2, 3   ``u_bank.u_key_b_layout0/1`` key B selectors 0 to 7, 8 to 15
-4      ``u_bank.u_table_a``        table A base, size, seed, enable
-5      ``u_bank.u_table_b``        table B parameters
-6, 7   ``u_bank.u_microcode0/1``   microcode bits 0 to 56, 57 to 113
-====== =========================== ==================================
+====== ============================== ==================================
+Macro  Instance                       Content
+====== ============================== ==================================
+0, 1   ``u_bank.u_key_a_layout0/1``   key A selectors 0 to 7, 8 to 15
+2, 3   ``u_bank.u_key_b_layout0/1``   key B selectors 0 to 7, 8 to 15
+4      ``u_bank.u_table_a``           table A base, size, seed, enable
+5      ``u_bank.u_table_b``           table B parameters
+6, 7   ``u_bank.u_microcode0/1``      microcode bits 0 to 56, 57 to 113
+====== ============================== ==================================
 
 The kit ships only an empty stub for this macro, so the project has its own
 behavioural model. Its timing view is typical only, with 218 ps clock to
