@@ -18,4 +18,5 @@ r01    27d90de    synthesis  \-       \-    \-     \-        \-    47,770   6,18
 r02    ab39cd9    placement  +31.4    0     \-     \-        \-    58,235   7,999    first placement, ideal clocks
 r03    e3368ba    clock tree -8.7     -48   +7.2   21,353    \-    64,873   8,666    stock tree, route overflow
 r03    9c27c07    clock tree -25.1    -184  +1.8   \-        \-    61,332   \-       transition repair, delay cells
+r04    9c27c07    global rt. \-       \-    \-     1,463     \-    61,332   \-       derating 0.15/0.10, scratch
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
