@@ -38,7 +38,7 @@ The overflow fell from 21,353 to 1,463, but the comparison mixes two
 changes: the database of r03's overflow figure had twice the hold buffers
 and the clock nets' spacing rule, and this one has neither. The flow's own
 global route of the same database with the platform's 25% reduction was
-stopped after 49 overflow iterations without converging. The remaining
+stopped after more than 45 overflow iterations without converging. The remaining
 overflow is now largest on M6 (656), where the clock nets above the leaves
 are confined, so the clock trunk's routing, not the signal band, is the next
 limit.

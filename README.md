@@ -53,7 +53,8 @@ chains and placement, held by CI; four-state reset and scan shift
 simulations with their bad inputs.
 
 Open, in order: global routing overflow in the PHV pin band and below the
-ring agent's gap (r03); clock transition and skew after the tree; the
+ring agent's gap (r03; 1,463 with lighter layer derating in a scratch run,
+r04); clock transition and skew after the tree; the
 written-mask clock-gate enables at -25 ps with aging; detailed routing, GDS
 and the full sign-off run in both modes; static IR drop; RTL freeze and the
 outline as a locked goal; the hand-off views, which `make views` writes once
