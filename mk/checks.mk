@@ -155,8 +155,8 @@ check-vt-share:
 
 # The project's own checks of the routed block, each run even when another
 # fails
-OWN_CHECKS := check-clock-layers check-aging-slack check-aging-slack-fault check-clock-slew check-vt-share check-vt-share-fault \
-  check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault
+OWN_CHECKS := check-clock-layers check-clock-layers-fault check-aging-slack check-aging-slack-fault check-clock-slew \
+  check-clock-slew-fault check-vt-share check-vt-share-fault check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault
 
 check-floorplan-final:
 	@mkdir -p $(CHECKS_OUT)
@@ -172,7 +172,7 @@ own-checks:
 	test $$failed -eq 0
 
 # Bad inputs of the routed-block checks
-.PHONY: check-vt-share-fault check-aging-slack-fault
+.PHONY: check-vt-share-fault check-aging-slack-fault check-clock-layers-fault check-clock-slew-fault
 
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_OUT)
@@ -189,6 +189,31 @@ check-aging-slack-fault:
 	  $(OPENROAD) flow/checks/aging_slack.tcl > $(CHECKS_OUT)/aging_slack_fault.log 2>&1
 	grep -q '^FAIL aging_slack' $(CHECKS_OUT)/aging_slack_fault.log
 	@echo "aging slack check fails at a 600 ps clock as expected"
+
+# One upper core clock net with a long M3 segment must fail the layer check,
+# and no other net may.
+check-clock-layers-fault:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECKS_OUT)/clock_wire_off_layer.odb \
+	  $(OPENROAD) tests/cases/clock_wire_off_layer.tcl > $(CHECKS_OUT)/clock_wire_off_layer.log 2>&1
+	! CHECK_ODB=$(CHECKS_OUT)/clock_wire_off_layer.odb $(OPENROAD) flow/checks/clock_layers.tcl \
+	  > $(CHECKS_OUT)/clock_layers_fault.log 2>&1
+	grep -q '^FAIL clock_layers: .*, 1 with wire off M6 and M7:$$' $(CHECKS_OUT)/clock_layers_fault.log
+	net=$$(sed -n 's/^BAD NET //p' $(CHECKS_OUT)/clock_wire_off_layer.log); \
+	  test -n "$$net" && grep -F "  $$net (" $(CHECKS_OUT)/clock_layers_fault.log | grep -q ' um on M3)$$'
+	@echo "clock layer check fails on the M3 segment as expected"
+
+# BUFx2 in place of every BUFx12f of the clock trees must fail the slew
+# limit at SS. The swap leaves the wires alone, so the good database's SPEF
+# still applies.
+check-clock-slew-fault:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(CHECKS_OUT)/clock_buffer_weak.odb \
+	  $(OPENROAD) tests/cases/clock_buffer_weak.tcl > $(CHECKS_OUT)/clock_buffer_weak.log 2>&1
+	! CHECK_ODB=$(CHECKS_OUT)/clock_buffer_weak.odb CHECK_SPEF=$(FINAL_SPEF) CHECK_CORNER=SS CHECK_MODE=func \
+	  $(OPENROAD) flow/checks/clock_slew.tcl > $(CHECKS_OUT)/clock_slew_fault.log 2>&1
+	grep -q '^FAIL clock_slew/SS/func: .* over 50 ps$$' $(CHECKS_OUT)/clock_slew_fault.log
+	@echo "clock slew check fails with weak tree buffers as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off

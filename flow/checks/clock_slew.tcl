@@ -10,7 +10,7 @@ set limit 50.0
 set pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[llength [get_property $pin clocks]] > 0} {
-    lappend pins [list [get_property $pin slew_max] [get_full_name $pin] [get_property [get_property $pin lib_pin] name]]
+    lappend pins [list [get_property $pin slew_max] [get_full_name $pin]]
   }
 }
 if {[llength $pins] < 8000} {
