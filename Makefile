@@ -129,12 +129,20 @@ $(RESULTS)/4_cts.done: $(RESULTS)/4_cts.inputs
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $< $@
 
+# The router's final overflow is kept beside the database
 $(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
 	$(ORFS) do-5_1_grt
+	awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { total = $$NF; final = 0 } \
+	  END { print total }' \
+	  $(WORK_HOME)/logs/asap7/pcu/base/5_1_grt.log > $(RESULTS)/5_1_grt.overflow
+	@echo "global route: $$(cat $(RESULTS)/5_1_grt.overflow) overflow"
+	grep -qE '^[0-9]+$$' $(RESULTS)/5_1_grt.overflow
 	cp $< $@
 
-# Detailed routing and filler cells
+# Detailed routing and filler cells, only from a global route without
+# overflow
 $(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
+	test "$$(cat $(RESULTS)/5_1_grt.overflow)" = 0
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 

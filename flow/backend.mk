@@ -32,6 +32,12 @@ export SETUP_SLACK_MARGIN = 0
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
 
+# The stage writes its database also with overflow left, so that the
+# congestion map can be read; the route stage of the Makefile refuses to
+# start detailed routing while any is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 \
+                           -allow_congestion -verbose
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

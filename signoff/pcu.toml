@@ -5,10 +5,13 @@
 include = "signoff/pcu.limits.toml"
 design  = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/pcu/results/asap7/pcu/base/1_2_yosys.v"
-odb   = "build/pcu/results/asap7/pcu/base/6_final.odb"
-gds   = "build/pcu/results/asap7/pcu/base/6_final.gds"
+synth = "build/pcu/results/asap7/pcu/$variant/1_2_yosys.v"
+odb   = "build/pcu/results/asap7/pcu/$variant/6_final.odb"
+gds   = "build/pcu/results/asap7/pcu/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
