@@ -54,6 +54,7 @@ CTS_INPUTS       := $(RESULTS)/3_place.done flow/backend.mk flow/scripts/cts_pre
                     flow/scripts/cts_post.tcl
 GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl
 ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done
+ECO_INPUTS       := $(RESULTS)/5_2_route.done flow/scripts/route_eco.tcl flow/scripts/global_route_pre.tcl
 FINISH_INPUTS    := $(RESULTS)/5_route.done flow/scripts/final_report_pre.tcl
 
 $(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
@@ -77,8 +78,11 @@ $(RESULTS)/4_cts.inputs: $(CTS_INPUTS) FORCE
 $(RESULTS)/5_1_grt.inputs: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS))
 
-$(RESULTS)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+$(RESULTS)/5_2_route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.inputs: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
 
 $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
@@ -87,7 +91,7 @@ $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place cts global-route route finish
+.PHONY: synth floorplan global-place place cts global-route route eco finish
 
 synth: $(RESULTS)/1_synth.done
 floorplan: $(RESULTS)/2_floorplan.done
@@ -95,7 +99,8 @@ global-place: $(RESULTS)/3_3_place_gp.done
 place: $(RESULTS)/3_place.done
 cts: $(RESULTS)/4_cts.done
 global-route: $(RESULTS)/5_1_grt.done
-route: $(RESULTS)/5_route.done
+route: $(RESULTS)/5_2_route.done
+eco: $(RESULTS)/5_route.done
 finish: $(RESULTS)/6_final.done
 
 $(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
@@ -139,11 +144,17 @@ $(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
 	grep -qE '^[0-9]+$$' $(RESULTS)/5_1_grt.overflow
 	cp $< $@
 
-# Detailed routing and filler cells, only from a global route without
-# overflow
-$(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
+# Detailed routing, only from a global route without overflow. Past the
+# tenth round the router took ten minutes a round on the last few hundred
+# markers (run r05), so it stops there and the markers left are reported.
+$(RESULTS)/5_2_route.done: $(RESULTS)/5_2_route.inputs
 	test "$$(cat $(RESULTS)/5_1_grt.overflow)" = 0
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=10 do-5_2_route
+	cp $< $@
+
+# Timing repair on the routed block, then filler cells
+$(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
+	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/route_eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # Final database, netlist, extraction and GDS

@@ -222,12 +222,13 @@ check-clock-slew-fault:
 # Every level from the committed files to GDS, the sign-off command in both
 # modes, the project's own checks and the hand-off views. Each step runs even
 # when the one before it fails, and the verdicts are printed together.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory finish || status=1; \
-	signoff run signoff/pcu.toml -j $(NUM_CORES) --out build/signoff/pcu || status=1; \
+	signoff run signoff/pcu.toml -j $(NUM_CORES) --out build/signoff/pcu $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -19,4 +19,6 @@ r02    ab39cd9    placement  +31.4    0     \-     \-        \-    58,235   7,99
 r03    e3368ba    clock tree -8.7     -48   +7.2   21,353    \-    64,873   8,666    stock tree, route overflow
 r03    9c27c07    clock tree -25.1    -184  +1.8   \-        \-    61,332   \-       transition repair, delay cells
 r04    9c27c07    global rt. \-       \-    \-     1,463     \-    61,332   \-       derating 0.15/0.10, scratch
+r05    48477ce    global rt. +131.3   0     -5.7   0         \-    61,307   8,531    pin band spread by blockages
+r05    48477ce    det. route \-       \-    \-     \-        866   \-       \-       10 rounds, markers left
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -93,6 +93,33 @@ puts [format "utilization    %.1f%% (cells, taps and macros over the core)" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # ----------------------------------------------------------------------------
+# Read-register channels
+# ----------------------------------------------------------------------------
+
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL" || ![string match channel_* [$group getName]]} {
+    continue
+  }
+  set box  [lindex [$region getBoundaries] 0]
+  set used 0.0
+  set held 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+      incr held
+    }
+  }
+  puts [format "%-14s %d cells, %.1f%% cell density" [$group getName] $held \
+    [expr {100.0 * $used / ([$box getDX] * [$box getDY])}]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

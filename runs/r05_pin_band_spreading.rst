@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. r05_pin_band_spreading.rst  Pin band spread and first detailed route
+.. ===========================================================================
+
+============================================
+Run r05: Pin Band Spread and First Route
+============================================
+
+Run r03 showed two thirds of the global route overflow in the south pin
+band, where the first placement had packed the port buffers, the PHV input
+and alignment registers and their inverters at 80 to 93% cell density in
+the bottom 12 um of the core. The flow at commit 48477ce (``make
+global-route``, then ``make global-route-report``) placed the block again
+from the floorplan of r02 with two changes:
+
+- partial placement blockages for global placement only: 45% along the
+  bottom 8 um of the core, 70% from 8 to 16 um, 70% in an 8 um band under
+  the memory row and 30% over each read-register channel,
+- the resource reduction of r04 (15% on M2 to M5, 10% on M6 and M7) in
+  ``PRE_GLOBAL_ROUTE_TCL``, with the platform's 25% kept for the placer's
+  congestion estimate.
+
+The placer counts every blockage as fixed area inside each region too, so
+with the channel regions in place the first attempt diverged (GPL-0305).
+The regions are taken off for global placement and put back before
+legalization, whose largest move was then 45.1 um.
+
+The bottom 12 um of the core fell to 25 to 38% cell density, and global
+routing converged to zero overflow after 6 of its 30 extra iterations. The
+router's final report:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              507218        254714           50.22%             0 /  0 /  0
+  M3              675984        309736           45.82%             0 /  0 /  0
+  M4              527556        208428           39.51%             0 /  0 /  0
+  M5              545307         70814           12.99%             0 /  0 /  0
+  M6              474669         69679           14.68%             0 /  0 /  0
+  M7              492603          7778            1.58%             0 /  0 /  0
+  Total          3223337        921149           28.58%             0 /  0 /  0
+
+The stage report on the global-route database gave the figures below,
+beside the second clock tree of r03 (placement estimates there, global
+routes here).
+
+==================================== ================== ==================
+Item                                 r03, second tree   r05, global route
+==================================== ================== ==================
+Cells                                61,332             61,307
+Buffers and inverters                \-                 25,726
+SLVT share                           \-                 8.9%
+Utilization (cells, taps, macros)    61.1%              61.0%
+Hold buffers after the tree          4,237              5,646
+Global route overflow                21,353 (r03)       0
+Setup WNS at SS, with aging          -25.1 ps           +131.3 ps
+Setup WNS at SS, without aging       +13.5 ps           +147.1 ps
+Hold WNS at FF                       +1.8 ps            -5.7 ps (TNS -15.7)
+Worst clock transition at SS         76.1 ps            35.3 ps
+core_clk latency                     259 to 399 ps      188 to 344 ps
+core_clk skew                        140 ps             156 ps
+ring_clk skew                        \-                 33 ps
+==================================== ================== ==================
+
+The written-mask clock-gate enables, which limited r03, now have +156 ps.
+The worst core_clk endpoint is a memory write-data pin at +131.3 ps. The
+skew of the core clock is still that between gated and free branches
+(macros at 188 ps, written-mask registers at 344 ps), and it leaves 5,943
+hold endpoints to the repair after the tree, most of them scan-in pins.
+
+Detailed routing
+================
+
+The first detailed route, on 8 threads with the stock limit of 64 rounds,
+fell from 63,466 markers after the first round to 581 after the eleventh,
+but each of the late rounds took about ten minutes, so it was stopped. The
+route stage now ends after ten rounds (``DETAILED_ROUTE_END_ITERATION``)
+and runs on 14 threads; the markers per round were the same at both thread
+counts. It took 69 minutes and left 866 markers (``make route``):
+
+::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
+  CutSpcTbl            0      0      0     21      0      5      0      0
+  EOL                 62      0     20      0     11      0      3      0
+  Metal Spacing       34      0     56      0      9      0      1     22
+  Short              174      6     28      0     34      0      2      3
+  eolKeepOut         237      0     64      0     61      0     12      1
+
+The markers are not spread evenly. 379 of them lie in one 20 x 10 um tile
+at x 40 to 60 um, y 20 to 30 um, and most of the rest along the same row of
+tiles up to x 120 um. That row lies just above the 70% blockage band, where
+the logic that the bands pushed inward was packed again (the placement
+picture shows 70 to 80% density there). The next placement should taper the
+bands over a greater height rather than end them at 16 um.
