@@ -54,7 +54,7 @@ CTS_INPUTS       := $(RESULTS)/3_place.done flow/backend.mk flow/scripts/cts_pre
                     flow/scripts/cts_post.tcl
 GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl
 ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done
-ECO_INPUTS       := $(RESULTS)/5_2_route.done flow/scripts/route_eco.tcl flow/scripts/global_route_pre.tcl
+FILL_INPUTS      := $(RESULTS)/5_2_route.done
 FINISH_INPUTS    := $(RESULTS)/5_route.done flow/scripts/final_report_pre.tcl
 
 $(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
@@ -81,8 +81,8 @@ $(RESULTS)/5_1_grt.inputs: $(GRT_INPUTS) FORCE
 $(RESULTS)/5_2_route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
-$(RESULTS)/5_route.inputs: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS))
+$(RESULTS)/5_route.inputs: $(FILL_INPUTS) FORCE
+	$(call stamp,$(FILL_INPUTS))
 
 $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
@@ -91,7 +91,7 @@ $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place cts global-route route eco finish
+.PHONY: synth floorplan global-place place cts global-route route finish
 
 synth: $(RESULTS)/1_synth.done
 floorplan: $(RESULTS)/2_floorplan.done
@@ -99,8 +99,7 @@ global-place: $(RESULTS)/3_3_place_gp.done
 place: $(RESULTS)/3_place.done
 cts: $(RESULTS)/4_cts.done
 global-route: $(RESULTS)/5_1_grt.done
-route: $(RESULTS)/5_2_route.done
-eco: $(RESULTS)/5_route.done
+route: $(RESULTS)/5_route.done
 finish: $(RESULTS)/6_final.done
 
 $(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
@@ -152,9 +151,9 @@ $(RESULTS)/5_2_route.done: $(RESULTS)/5_2_route.inputs
 	$(ORFS) DETAILED_ROUTE_END_ITERATION=10 do-5_2_route
 	cp $< $@
 
-# Timing repair on the routed block, then filler cells
+# Filler cells
 $(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
-	$(ORFS) PRE_FILLCELL_TCL=$(CURDIR)/flow/scripts/route_eco.tcl do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # Final database, netlist, extraction and GDS

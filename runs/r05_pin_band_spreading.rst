@@ -93,3 +93,61 @@ tiles up to x 120 um. That row lies just above the 70% blockage band, where
 the logic that the bands pushed inward was packed again (the placement
 picture shows 70 to 80% density there). The next placement should taper the
 bands over a greater height rather than end them at 16 um.
+
+Repair on the routed block
+==========================
+
+The extracted routed database had +42.6 ps of setup slack at SS with
+aging, -6.0 ps of hold and 1,432 pins over the 80 ps transition limit at
+SS. A repair stage was tried before the filler cells: repair_design added
+603 buffers on 505 nets, hold repair 311 buffers, the 954 new and resized
+cells were legalized around the locked rest and the wires of the 1,778
+nets that they touched were taken up. The detailed router then treated the
+whole block as new work (1,315,836 markers at 30% of its first round), so
+the attempt was stopped and the stage was left out of the flow. The
+transition misses stay open. A later repair needs an incremental detailed
+route that keeps the untouched wires.
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record``, at commit 1c40aa2 with the repair
+stage already taken out of the Makefile as in the commit of this record,
+filled the routed database, wrote the final database, SPEF
+and GDS and ran the sign-off command in full in both modes at SS, TT and
+FF. Its figures are in ``runs/signoff.csv``; the main ones are below.
+
+==================================== =====================================
+Figure                               Value
+==================================== =====================================
+Setup slack, func, SS (with aging)   +42.4 ps (TT +199.8, FF +276.5)
+Setup slack, shift, SS               +494.3 ps
+Hold slack, worst corner             +5.3 ps at FF (SS +15.0, TT +11.1)
+Clock transition, worst              49.1 ps
+Clock latency and skew, core_clk     337 ps, 100 ps at SS
+Port-register clock skew             52.8 ps (1 of 1,270 over 50 ps)
+Signal transition misses             1,432 pins at SS, worst 105 ps
+Router markers                       880
+Deck violations                      270
+Shorts                               110
+Static IR drop                       2.86% (20 mV) on VDD and VSS
+Power, workload at TT                76.7 mW (42.6 mW macros, estimated)
+Cells placed                         61,307, cell area 8,531 um2
+Utilization                          61.0%
+Die                                  202.986 x 101.250 um, 20,552 um2
+Wire length                          556,033 um, 868,984 vias
+==================================== =====================================
+
+Lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
+RTL and structure checks of the final netlist, crossings, placement,
+macros, grid, antenna, power, slack, corners, parasitics, constraints and
+goals passed. The misses are the routing, deck, short, transition, skew and
+drop items above, each in ``signoff/pending``.
+
+The project's own checks on the same database gave +42.4 ps of setup slack
+at SS with aging and +59.5 ps without it. The clock layer check failed: 336
+of the 388 clock nets above the leaves have some wire off M6 and M7, most of
+it pin-access jogs of 0.3 to 0.6 um on M2 to M5, but also runs of 34 um on
+M4 (``clknet_1_1_0_core_clk``, ``clock_repeater_12``). The read-register
+channels hold 292 cells each at 20.2% cell density, and global routing had
+no overflow anywhere, the channels included.

@@ -104,7 +104,7 @@ if {[llength $upper] == 0 || [llength $unrouted] > 0} {
   exit 1
 } elseif {[llength $failed_nets] > 0} {
   puts "FAIL clock_layers: $detail, [llength $failed_nets] with wire off M6 and M7:"
-  foreach entry [lrange $failed_nets 0 19] {
+  foreach entry $failed_nets {
     puts "  $entry"
   }
   exit 1

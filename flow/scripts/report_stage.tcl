@@ -106,7 +106,7 @@ foreach group [$block getGroups] {
   set held 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
