@@ -14,38 +14,18 @@ set weak  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 # Tree buffers
 # ----------------------------------------------------------------------------
 
-proc tree_output {iterm} {
-  set inst   [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  set pin    [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
-    return [[$inst findITerm Y] getNet]
-  }
-  if {[string match ICG* $master] && $pin eq "CLK"} {
-    return [[$inst findITerm GCLK] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. .. flow checks clock_tree.tcl]
 
 set strong {}
-foreach port {core_clk ring_clk} {
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set next [tree_output $iterm]
-      if {$next eq "" || $next eq "NULL"} {
-        continue
-      }
-      lappend queue $next
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
-        lappend strong $inst
-      }
+foreach entry [clock_tree_nets $block] {
+  foreach iterm [[lindex $entry 1] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set next [tree_output $iterm]
+    set inst [$iterm getInst]
+    if {$next ne "" && $next ne "NULL" && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+      lappend strong $inst
     }
   }
 }

@@ -21,39 +21,13 @@ set min_length [expr {5 * $dbu}]
 # Clock nets above the leaves
 # ----------------------------------------------------------------------------
 
-proc tree_output {iterm} {
-  set inst   [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  set pin    [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
-    return [[$inst findITerm Y] getNet]
-  }
-  if {[string match ICG* $master] && $pin eq "CLK"} {
-    return [[$inst findITerm GCLK] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. .. flow checks clock_tree.tcl]
 
 set upper {}
-foreach port {core_clk ring_clk} {
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_tree 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set next [tree_output $iterm]
-      if {$next ne "" && $next ne "NULL"} {
-        set drives_tree 1
-        lappend queue $next
-      }
-    }
-    if {$drives_tree} {
-      lappend upper [list $port $net]
-    }
+foreach entry [clock_tree_nets $block] {
+  lassign $entry port net drives_tree
+  if {$drives_tree} {
+    lappend upper [list $port $net]
   }
 }
 
