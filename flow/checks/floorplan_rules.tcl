@@ -236,6 +236,45 @@ verdict pins/ring_centre $centre_ok "ring ports in the middle third of the north
 if {$::env(SCAN_CHAINS) == 0} {
   puts "NOT CHECKED chains: the flow does not stitch scan chains yet (SCAN_CHAINS=0)"
 } else {
+  # The scan input or lockup latch input that a net reaches through
+  # buffers, as {iterm net}, or nothing at the end of a chain
+  proc chain_next {start} {
+    set queue [list $start]
+    for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
+      set following {}
+      foreach net $queue {
+        foreach iterm [$net getITerms] {
+          set pin    [[$iterm getMTerm] getName]
+          set master [[[$iterm getInst] getMaster] getName]
+          if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+            return [list $iterm $net]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} $master]} {
+            lappend following [[[$iterm getInst] findITerm Y] getNet]
+          }
+        }
+      }
+      set queue $following
+    }
+    return ""
+  }
+
+  # Net that drives a scan output port through buffers
+  proc port_driver_net {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+  }
+
   set lengths {}
   set visited {}
   set chain_ok 1
@@ -245,32 +284,14 @@ if {$::env(SCAN_CHAINS) == 0} {
     set length 0
     set domain ""
     for {set step 0} {$step < 100000} {incr step} {
-      # Next chain element: a scan input, a lockup latch, or a scan port
-      # buffer
-      set next ""
-      foreach iterm [$net getITerms] {
-        set pin    [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
-          set next $iterm
-        }
-      }
-      if {$next eq ""} {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {[[$iterm getMTerm] getName] eq "A" && [string match scan_* [$inst getName]]} {
-            set next $iterm
-          }
-        }
-      }
+      # Next chain element: a scan input or a lockup latch, behind any
+      # buffers that placement, hold repair and the scan ports added
+      set next [chain_next $net]
       if {$next eq ""} {
         break
       }
-      set inst [$next getInst]
-      if {[[$next getMTerm] getName] eq "A"} {
-        set net [[$inst findITerm Y] getNet]
-        continue
-      }
+      lassign $next iterm net
+      set inst [$iterm getInst]
       if {[string match DLL* [[$inst getMaster] getName]]} {
         incr lockups
         set net [[$inst findITerm Q] getNet]
@@ -281,7 +302,7 @@ if {$::env(SCAN_CHAINS) == 0} {
       set net [[$inst findITerm QN] getNet]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    if {[$out getNet] ne $net} {
+    if {[port_driver_net $out] ne $net} {
       set chain_ok 0
     }
     lappend lengths $length

@@ -54,7 +54,7 @@ figures before routing rest on estimated wires.
 | SLVT share | at most 28% | 8.9% after global route | r05 stage report |
 | Starting utilization | 48% | 48.0% | CI floorplan rules |
 | Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r05 sign-off |
-| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 5 lockup latches | CI floorplan rules |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches | r05 floorplan rules |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI function run |
 | Coverage | 90% lines and branches | 100% and 100% | CI function run, r05 sign-off |
 
