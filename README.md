@@ -43,7 +43,7 @@ figures before routing rest on estimated wires.
 | Setup slack at SS, 1.0 ns, with aging | >= 0 | +42.4 ps routed | r05 sign-off |
 | Setup slack at SS without aging | reported beside it | +59.5 ps routed | r05 own check |
 | Hold slack, all corners | >= 0 | +5.3 ps at FF | r05 sign-off |
-| Clock transition | 50 ps at every clock pin | 49.1 ps at SS | r05 sign-off |
+| Clock transition | 50 ps at every clock pin | 49.1 ps in sign-off; 75.2 ps at SS in the project's check of every tree pin, 14 pins over, worst at a clock-gate input | r05 |
 | Clock skew, port registers | 50 ps | 52.8 ps at SS, 1 register over | r05 sign-off |
 | Signal transition | 80 ps | 105 ps at SS, 1,432 pins over | r05 sign-off |
 | Clock nets above the leaves on M6/M7 | all | 52 of 388 | r05 own check |
@@ -81,7 +81,9 @@ Open, in order (rows of `signoff/pending`, run r05):
 - 336 of the 388 clock nets above the leaves have some wire off M6 and M7,
   most of it pin-access jogs of 0.3 to 0.6 um.
 - 2.86% static drop beside macro 7's read-register clock buffers.
-- 52.8 ps of port-register clock skew against 50 ps, at one register.
+- 52.8 ps of port-register clock skew against 50 ps, at one register, and
+  14 clock-tree pins over the 50 ps clock transition at SS in the
+  project's check (75.2 ps at a memory clock gate's input).
 
 ## Building and testing
 
