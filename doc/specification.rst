@@ -203,7 +203,9 @@ is ``scan_enable``.
 
 The outline is a rectangle twice as wide as it is high. Its core is sized so
 that the standard cells and the macros of the synthesized netlist fill 48% of
-it. The outline is fixed at RTL freeze and recorded in the locked limits.
+it. The outline is fixed at RTL freeze: a die of 202.986 x 101.250 um
+(20,552 um2) around a core of 194.346 x 96.930 um, held as a goal on the die
+area in the sign-off configuration.
 
 7.2 Macros
 ----------
@@ -358,8 +360,8 @@ floorplan rules             utilization by footprint, outline, macro     pins sw
                             chains
 four-state reset            no unknown output after reset (Icarus)       command toggle without its clear
 scan shift                  every chain shifts, lengths within one       chain 3 cut
-clock layers                upper clock nets on M6 and M7                none yet
-clock transition            every clock pin at 50 ps, 3 corners, 2 modes none yet
+clock layers                upper clock nets on M6 and M7                one upper net rerouted with an M3 segment
+clock transition            every clock pin at 50 ps, 3 corners, 2 modes every BUFx12f tree buffer turned to BUFx2
 aging slack                 setup at SS with and without aging           core clock of 600 ps
 SLVT share                  at most 28% of cells                         every LVT cell turned to SLVT
 =========================== ============================================ ==========================================

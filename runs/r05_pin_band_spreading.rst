@@ -144,8 +144,48 @@ macros, grid, antenna, power, slack, corners, parasitics, constraints and
 goals passed. The misses are the routing, deck, short, transition, skew and
 drop items above, each in ``signoff/pending``.
 
+Worst paths
+===========
+
+The worst endpoints of the sign-off timing reports (slack, path group,
+start and end):
+
+::
+
+  Setup, func, SS
+       42.4 ps  path delay   scan_in[8] (input port clocked by core_clk)   -> u_agent.u_node.held_word[23]$_SDFFE_PP0P_
+       44.9 ps  path delay   scan_in[9] (input port clocked by core_clk)   -> u_agent.u_node.held_word[22]$_SDFFE_PP0P_
+       45.8 ps  path delay   scan_in[5] (input port clocked by core_clk)   -> u_agent.u_node.ring_out_data[79]$_SDFF_PN0_
+       46.3 ps  core_clk     u_agent.u_executor.activate_program[0]$_DFFE_ -> u_agent.u_executor.u_masks.g_program[30].u_gate.u_icg
+       47.6 ps  core_clk     u_agent.u_executor.activate_program[0]$_DFFE_ -> u_agent.u_executor.u_masks.g_program[29].u_gate.u_icg
+       49.4 ps  core_clk     u_agent.u_executor.activate_program[0]$_DFFE_ -> u_agent.u_executor.u_masks.g_program[31].u_gate.u_icg
+       54.1 ps  core_clk     u_agent.u_executor.activate_program[0]$_DFFE_ -> u_agent.u_executor.u_masks.g_program[28].u_gate.u_icg
+       54.5 ps  core_clk     u_agent.u_executor.activate_program[0]$_DFFE_ -> u_agent.u_executor.u_masks.g_program[37].u_gate.u_icg
+  Hold, func, FF
+        5.3 ps  core_clk     u_bank.g_macro[4].raw[13]$_DFF_P_             -> u_bank.g_macro[5].raw[19]$_DFF_P_
+        5.5 ps  core_clk     u_align.s2_phv[663]$_DFF_P_                   -> u_input.s1_phv[760]$_DFF_P_
+        6.0 ps  core_clk     phv_data[511] (input port clocked by core_clk -> u_input.s1_phv[511]$_DFF_P_
+        7.1 ps  core_clk     phv_data[517] (input port clocked by core_clk -> u_input.s1_phv[517]$_DFF_P_
+        7.4 ps  core_clk     phv_data[510] (input port clocked by core_clk -> u_input.s1_phv[510]$_DFF_P_
+       10.7 ps  ring_clk     u_agent.u_node.ring_out_data[34]$_SDFF_PN0_   -> u_agent.u_node.forward[18]$_DFF_P_
+       10.9 ps  ring_clk     u_agent.u_node.forward[25]$_DFF_P_            -> u_agent.u_node.forward[40]$_DFF_P_
+       11.0 ps  ring_clk     u_agent.u_node.forward[13]$_DFF_P_            -> u_agent.u_node.command_data[21]$_DFFE_PP_
+
+At SS the limit is a scan input into the ring agent's ring_clk registers,
+bounded by the 1.0 ns on each crossing, then the written-mask clock-gate
+enables of the core clock at +46 ps. Hold is closest on memory read
+registers and on PHV input registers.
+
 The project's own checks on the same database gave +42.4 ps of setup slack
-at SS with aging and +59.5 ps without it. The clock layer check failed: 336
+at SS with aging and +59.5 ps without it, an SLVT share of 8.9% (5,449 of
+61,307 cells), and a scan shift through all 12 chains of the final netlist
+(662 and 661 flip-flops). The clock transition check failed at every
+corner: 75.2 ps at SS with 14 pins over 50 ps, 69.8 ps at TT and 69.3 ps at
+FF with 10 each, the worst at the clock pin of memory 4's raw-write clock
+gate. The floorplan rules failed on the chains in that run, because they
+followed only the scan port buffers and not the hold buffers between a QN
+and the next SI; with the trace corrected they pass all 21 rules on the
+same database. The clock layer check failed: 336
 of the 388 clock nets above the leaves have some wire off M6 and M7, most of
 it pin-access jogs of 0.3 to 0.6 um on M2 to M5, but also runs of 34 um on
 M4 (``clknet_1_1_0_core_clk``, ``clock_repeater_12``). The read-register
