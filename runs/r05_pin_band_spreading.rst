@@ -142,7 +142,11 @@ Lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
 RTL and structure checks of the final netlist, crossings, placement,
 macros, grid, antenna, power, slack, corners, parasitics, constraints and
 goals passed. The misses are the routing, deck, short, transition, skew and
-drop items above, each in ``signoff/pending``.
+drop items above. That run's verdict was FAIL, since the pending list still
+held the rows of checks that had had no layout to read. With those rows
+taken out, a second full run on the same database failed only on the 232
+shorts that its trace of the routed wires found (``routing:shorts``), and
+that item was then listed too.
 
 Worst paths
 ===========

@@ -21,4 +21,5 @@ r03    9c27c07    clock tree -25.1    -184  +1.8   \-        \-    61,332   \-  
 r04    9c27c07    global rt. \-       \-    \-     1,463     \-    61,332   \-       derating 0.15/0.10, scratch
 r05    48477ce    global rt. +131.3   0     -5.7   0         \-    61,307   8,531    pin band spread by blockages
 r05    48477ce    det. route \-       \-    \-     \-        866   \-       \-       10 rounds, markers left
+r05    1c40aa2    sign-off   +42.4    0     +5.3   \-        880   61,307   8,531    first full sign-off run
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
