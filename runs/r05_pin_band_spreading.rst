@@ -146,7 +146,9 @@ drop items above. That run's verdict was FAIL, since the pending list still
 held the rows of checks that had had no layout to read. With those rows
 taken out, a second full run on the same database failed only on the 232
 shorts that its trace of the routed wires found (``routing:shorts``), and
-that item was then listed too.
+that item was then listed too. A third full run on the same database gave
+SIGNOFF OPEN: 23 checks passed, and routing, ir, drc, lvs, clocks and
+electrical are open on their pending rows.
 
 Worst paths
 ===========

@@ -18,11 +18,11 @@ centre gap, the PHV and output pins along the south edge.
 
 The block is **not signed off**. One complete pass has run from the RTL to
 GDS and a full sign-off run in both modes at SS, TT and FF (`make signoff`,
-run r05). Every miss is listed in `signoff/pending` with its figure. The
-last full run failed only on 232 shorts in the routed wires, which were
-listed after it. The main misses are 880 detailed-route markers with those
-shorts, 1,432 pins over the 80 ps signal transition limit at SS, and 2.86%
-static drop against 2%.
+run r05). Every miss is listed in `signoff/pending` with its figure, and
+the last full run's verdict is SIGNOFF OPEN (23 checks passed; routing, ir,
+drc, lvs, clocks and electrical open). The main misses are 880
+detailed-route markers with 232 shorts, 1,432 pins over the 80 ps signal
+transition limit at SS, and 2.86% static drop against 2%.
 
 ### RTL freeze and outline
 
