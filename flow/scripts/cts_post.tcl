@@ -55,6 +55,198 @@ foreach port {core_clk ring_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree buffers at their loads
+# ----------------------------------------------------------------------------
+
+# The legalization that follows the tree builder moves a tree buffer to the
+# nearest free sites, which in the dense rows of the crossbar and the ring
+# agent lay up to 25 um from its loads (run r06: core_clk leaf buffers at
+# x = 135 and 171 um with their registers at 150 to 160 um, and two ring_clk
+# branch buffers 25 um from their leaf buffers, 74 ps at SS at the leaves).
+# Each leaf buffer, and each buffer that drives leaf buffers, that stands
+# more than 3 um from the centre of its loads (or, with one load, from
+# halfway to its driver) is put back on the free sites nearest that point,
+# held FIRM while the repair's legalization moves signal cells out of its
+# way, and set PLACED again at the end. The trunk above is left where the
+# builder balanced it: moved as well, it gained about 25 ps of insertion
+# delay over the register tree, which the gated trees below it carried. Taps, macros, hard blockages and
+# buffers already put are the obstacles; a buffer that lands in a channel
+# joins the channel's group.
+set dbu        [$block getDbUnitsPerMicron]
+set occupied   [dict create]
+set row_boxes  {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_boxes [lsort -integer -index 0 $row_boxes]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_x0    [[$block getCoreArea] xMin]
+set row_y0     [lindex $row_boxes 0 0]
+
+# Marks x0 to x1 as taken in every row that y0 to y1 overlaps
+proc tree_occupy {x0 y0 x1 y1} {
+  upvar 1 occupied occupied row_height row_height row_y0 row_y0
+  set first [expr {$row_y0 + (($y0 - $row_y0) / $row_height) * $row_height}]
+  for {set y $first} {$y < $y1} {incr y $row_height} {
+    if {$y + $row_height > $y0} {
+      dict lappend occupied $y [list $x0 $x1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Free x nearest tx for a cell of width w in the row at y: the target
+# itself or a side of an occupied span, on the site grid
+proc tree_free_x {y xmin xmax tx w} {
+  upvar 1 occupied occupied site_width site_width site_x0 site_x0
+  set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+  set candidates [list $tx]
+  foreach span $spans {
+    lappend candidates [lindex $span 1] [expr {[lindex $span 0] - $w}]
+  }
+  set best ""
+  foreach x $candidates {
+    set x [expr {$site_x0 + (($x - $site_x0 + $site_width / 2) / $site_width) * $site_width}]
+    if {$x < $xmin || $x + $w > $xmax} {
+      continue
+    }
+    set free 1
+    foreach span $spans {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $w} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($x - $tx) < abs($best - $tx))} {
+      set best $x
+    }
+  }
+  return $best
+}
+
+# Tree buffers with their height above the leaves, the lowest first, so
+# that a branch buffer is put at the centre of its buffers' new places
+proc tree_height {inst} {
+  upvar 1 heights heights
+  if {[dict exists $heights [$inst getName]]} {
+    return [dict get $heights [$inst getName]]
+  }
+  set height 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match clkbuf_* [$load getName]] && [$load findITerm Y] ne "NULL"} {
+      set height [expr {max($height, [tree_height $load] + 1)}]
+    }
+  }
+  dict set heights [$inst getName] $height
+  return $height
+}
+set heights [dict create]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend tree_buffers [list [tree_height $inst] $inst]
+}
+
+set moved_tree {}
+set moved_total 0.0
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+  lassign $entry height inst
+  if {$height > 1} {
+    break
+  }
+  set net  [[$inst findITerm Y] getNet]
+  set loads 0
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr loads
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  # A buffer with one load is a repeater: halfway between its driver and
+  # its load
+  if {$loads == 1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set loads 2
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set master [$inst getMaster]
+  set w  [$master getWidth]
+  set tx [expr {round($sx / $loads - $w / 2.0)}]
+  set ty [expr {round($sy / $loads - $row_height / 2.0)}]
+  set box [$inst getBBox]
+  set offset [expr {(abs([$box xMin] - $tx) + abs([$box yMin] - $ty)) / double($dbu)}]
+  if {$offset <= 3.0} {
+    continue
+  }
+  # Rows nearest the target first, until a row is farther than the best
+  set best ""
+  foreach row [lsort -integer -index end [lmap row $row_boxes {
+    linsert $row end [expr {abs([lindex $row 0] - $ty)}]
+  }]] {
+    lassign $row y xmin xmax orient dy
+    if {$dy > 10 * $dbu || ($best ne "" && $dy >= [lindex $best 0])} {
+      break
+    }
+    set x [tree_free_x $y $xmin $xmax $tx $w]
+    if {$x eq ""} {
+      continue
+    }
+    set cost [expr {abs($x - $tx) + $dy}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y $orient]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  tree_occupy $x $y [expr {$x + $w}] [expr {$y + $row_height}]
+  set group [channel_group $inst]
+  if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+    set area [lindex [[$group getRegion] getBoundaries] 0]
+    if {[$area xMin] <= $x && $x + $w <= [$area xMax] && [$area yMin] <= $y && $y + $row_height <= [$area yMax]} {
+      $group addInst $inst
+    }
+  }
+  lappend moved_tree $inst
+  set moved_total [expr {$moved_total + $offset}]
+}
+utl::report [format "cts_post: %d tree buffers put back at their loads, %.0f um in all" [llength $moved_tree] $moved_total]
+
+# ----------------------------------------------------------------------------
 # Memory clock buffers
 # ----------------------------------------------------------------------------
 
@@ -178,17 +370,9 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 repair_timing_helper -setup
 
-# OpenSTA keeps one set of derates for the session, and the constraints
-# load the slow corner's aging derates. Hold is repaired with the fast
-# corner's own late derates (1.05 on cells, 1.10 on the memories), and the
-# setup margin of that step covers the aging that it does not see.
-if {$::env(HOLD_REPAIR_DERATES) eq "fast"} {
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
-}
-repair_timing_helper -hold -setup_margin $::env(HOLD_REPAIR_SETUP_MARGIN)
-set_timing_derate -late -cell_delay $cell_late
-set_timing_derate -late -cell_delay $macro_late [get_lib_cells */fakeram7_128x64]
+# Hold against the fast corner's derates (hold_repair.tcl)
+source [file join [file dirname [info script]] hold_repair.tcl]
+pcu_repair_hold $cell_late $macro_late
 
 # Hold buffers of the memory inputs join the memory's channel, where the
 # pins are.
@@ -262,5 +446,8 @@ utl::report "cts_post: double spacing on $spaced clock nets"
 # ----------------------------------------------------------------------------
 
 detailed_placement
+foreach inst $moved_tree {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect

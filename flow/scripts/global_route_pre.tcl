@@ -23,3 +23,32 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # limits instead.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
+
+# Fan-out
+# With that margin, sign-off of run r06 still read 146 pins over 80 ps at
+# SS, and most of them (61 of the first 101 read) were loads of four
+# placement buffers driving 31 to 59 pins over 10 to 18 um, at 86 to 93 ps
+# against the 64 ps that the repair had aimed at. The router's estimate
+# counts no wire inside a routing cell, which on such a net leaves out most
+# of the branches to its pins. The repair therefore splits every signal net
+# of more than 20 loads (453 nets in r06).
+set_max_fanout 20 [current_design]
+
+# Hold repair
+# The stage repairs setup and hold in one call, with the slow corner's
+# derates that the constraints load, and in run r06 it added 1,795 hold
+# buffers after the tree stage had repaired hold at the fast derates. The
+# flow's helper is wrapped so that the call without arguments repairs setup
+# first and then hold as the tree stage does (hold_repair.tcl).
+source [file join [file dirname [info script]] hold_repair.tcl]
+set ::pcu_slow_derates [pcu_sdc_late_derates $::env(RESULTS_DIR)/4_cts.sdc]
+if {[info procs ::pcu_flow_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::pcu_flow_repair_timing_helper
+}
+proc ::repair_timing_helper {args} {
+  if {[llength $args] > 0} {
+    return [pcu_flow_repair_timing_helper {*}$args]
+  }
+  pcu_flow_repair_timing_helper -setup
+  pcu_repair_hold {*}$::pcu_slow_derates
+}
