@@ -47,7 +47,7 @@ OUTLINE_INPUTS   := $(RESULTS)/1_synth.done flow/scripts/outline.tcl
 FLOORPLAN_INPUTS := $(RESULTS)/outline.mk flow/scripts/scan_swap.tcl \
                     flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
                     flow/scripts/pdn_post.tcl
-GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tcl \
+GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tcl flow/scripts/scan_trace.tcl \
                     flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl \
                     flow/scripts/scan_enable.tcl
 PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.tcl

@@ -7,6 +7,8 @@
 # environment. A failing item listed in signoff/pending as floorplan/ITEM
 # is reported as open and does not fail the run.
 
+set checks_dir [file dirname [file normalize [info script]]]
+
 foreach name {SYNTH_ODB FLOORPLAN_ODB PLACED_ODB FLOW_CONFIG SCAN_CHAINS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL setup: $name is not set"
@@ -236,31 +238,8 @@ verdict pins/ring_centre $centre_ok "ring ports in the middle third of the north
 if {$::env(SCAN_CHAINS) == 0} {
   puts "NOT CHECKED chains: the flow does not stitch scan chains yet (SCAN_CHAINS=0)"
 } else {
-  # The scan input or lockup latch input that a net reaches through
-  # buffers, as {iterm net}, or nothing at the end of a chain
-  proc chain_next {start} {
-    set queue [list $start]
-    for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
-      set following {}
-      foreach net $queue {
-        foreach iterm [$net getITerms] {
-          set pin    [[$iterm getMTerm] getName]
-          set master [[[$iterm getInst] getMaster] getName]
-          if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
-            return [list $iterm $net]
-          }
-        }
-        foreach iterm [$net getITerms] {
-          set master [[[$iterm getInst] getMaster] getName]
-          if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} $master]} {
-            lappend following [[[$iterm getInst] findITerm Y] getNet]
-          }
-        }
-      }
-      set queue $following
-    }
-    return ""
-  }
+  # Chain elements behind a net (scan_trace_next)
+  source [file join $checks_dir .. scripts scan_trace.tcl]
 
   # Net that drives a scan output port through buffers
   proc port_driver_net {bterm} {
@@ -286,7 +265,7 @@ if {$::env(SCAN_CHAINS) == 0} {
     for {set step 0} {$step < 100000} {incr step} {
       # Next chain element: a scan input or a lockup latch, behind any
       # buffers that placement, hold repair and the scan ports added
-      set next [chain_next $net]
+      set next [scan_trace_next $net]
       if {$next eq ""} {
         break
       }

@@ -12,41 +12,15 @@ set chains 12
 # Clock domain of each scan flip-flop
 # ----------------------------------------------------------------------------
 
-# Walk from a clock pin's net back to a clock port, through clock gates and
-# buffers.
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+# Clock port of each flip-flop's clock net (scan_trace.tcl)
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set port [scan_trace_clock_port [[$inst findITerm CLK] getNet]]
   if {$port ni {core_clk ring_clk}} {
     error "scan_stitch: [$inst getName] has no clock from a clock port"
   }

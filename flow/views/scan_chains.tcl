@@ -2,55 +2,15 @@
 # scan_chains.tcl  Scan chain order traced in the routed block
 # ============================================================================
 
-# Next chain element behind a net: the scan input of a flip-flop or the data
-# input of a lockup latch, through the port, hold and repair buffers. An
-# empty result ends the chain.
-proc scan_next {net} {
-  set queue [list $net]
-  for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
-    set following {}
-    foreach net $queue {
-      foreach iterm [$net getITerms] {
-        set pin    [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-          return $iterm
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} $master]} {
-          lappend following [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-    }
-    set queue $following
-  }
-  return ""
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts scan_trace.tcl]
 
-# Clock port behind a clock pin, through the tree's buffers and clock gates
+# Clock port of a clock pin
 proc scan_clock {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
+  set port [scan_trace_clock_port [$iterm getNet]]
+  if {$port eq ""} {
+    error "scan_chains: no clock port behind [[$iterm getInst] getName]"
   }
-  error "scan_chains: no clock port behind [[$iterm getInst] getName]"
+  return $port
 }
 
 # Whether a net reaches a port through buffers
@@ -94,7 +54,7 @@ proc write_scan_chains {block path} {
     set length   0
     set lockups  0
     set clocks   {}
-    while {[set iterm [scan_next $net]] ne ""} {
+    while {[set iterm [lindex [scan_trace_next $net] 0]] ne ""} {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[dict exists $seen $inst]} {
