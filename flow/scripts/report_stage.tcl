@@ -28,6 +28,9 @@ switch -glob $stage {
     estimate_parasitics -global_routing
   }
   default {
+    # Nets named like instances lose their inner nodes in the SPEF reader
+    source [file join [file dirname [info script]] net_names.tcl]
+    pcu_unique_net_names
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/${stage}_report.spef

@@ -5,19 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::route_eco_script [file normalize [info script]]
 
-# Unique net names
-# The clock repeaters and the scan enable tree drive nets of their own
-# instance name. The SPEF reader takes the inner nodes of such a net for
-# pins of the instance and drops them, which moved hold at FF by 8 ps.
-proc unique_net_names {} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename "${name}_net"
-    }
-  }
-}
+# Unique net names (net_names.tcl)
+source [file join [file dirname $::route_eco_script] net_names.tcl]
 
 # ----------------------------------------------------------------------------
 # Extraction session
@@ -31,7 +20,7 @@ proc unique_net_names {} {
 if {[info exists ::env(ROUTE_ECO_EXTRACT)]} {
   lassign $::env(ROUTE_ECO_EXTRACT) odb spef
   read_db $odb
-  unique_net_names
+  pcu_unique_net_names
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -89,7 +78,7 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-unique_net_names
+pcu_unique_net_names
 
 # Parasitics
 # Nets keep their extracted parasitics, and the resizer estimates those
