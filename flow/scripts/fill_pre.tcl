@@ -1,5 +1,5 @@
 # ============================================================================
-# fill_pre.tcl  Strap keep-outs removed ahead of filler cells
+# fill_pre.tcl  Strap keep-outs and transition repair ahead of filler cells
 # ============================================================================
 
 # The keep-outs of pdn_post.tcl served placement only. Filler cells must
@@ -12,3 +12,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 utl::report "fill_pre: $removed placement blockages removed"
+
+# Transition repair on the routed block by threshold swap, with the
+# router's database loaded (route_vt_eco.tcl)
+source [file join [file dirname [info script]] route_vt_eco.tcl]
