@@ -24,15 +24,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 
-# Fan-out
-# With that margin, sign-off of run r06 still read 146 pins over 80 ps at
-# SS, and most of them (61 of the first 101 read) were loads of four
-# placement buffers driving 31 to 59 pins over 10 to 18 um, at 86 to 93 ps
-# against the 64 ps that the repair had aimed at. The router's estimate
-# counts no wire inside a routing cell, which on such a net leaves out most
-# of the branches to its pins. The repair therefore splits every signal net
-# of more than 20 loads (453 nets in r06).
-set_max_fanout 20 [current_design]
+# No fan-out limit
+# Most misses left by that margin in run r06 were loads of placement
+# buffers driving 31 to 59 pins, whose branches inside a routing cell the
+# router's estimate does not count. A fan-out limit of 20 here (run r07)
+# made it worse: the repair split those nets with BUFx2 buffers of 20 loads
+# each, which the estimate passed and the extraction read at over 80 ps
+# (5,429 pins at SS and FF before the threshold swap, runs/r07_release.rst).
 
 # Hold repair
 # The stage repairs setup and hold in one call, with the slow corner's

@@ -87,10 +87,6 @@ pcu_unique_net_names
 # of its 3 pins.
 source [file join [file dirname $::route_eco_script] global_route_pre.tcl]
 
-# The fan-out limit of global_route_pre.tcl stands in for the wire that the
-# router's estimate leaves out. Here the nets carry extracted parasitics,
-# so it is lifted.
-set_max_fanout 1000000 [current_design]
 estimate_parasitics -placement
 eco_report before $::env(RESULTS_DIR)/5_2_route.odb
 
