@@ -21,6 +21,13 @@ Figures measured on a layout name the run that made them. They come from
 run r06, the final run of the closure, except for the test-top figures of
 section 4, which r06 did not measure again and which keep run r05. Figures
 without a run are targets of the specifications and hold for every run.
+The best routed database is now variant vt7, the r06 block with 159
+drivers taken to their SLVT twins by the threshold swap of the routed
+block, which leaves footprints and wires as they are. Its sign-off run
+read the same setup, hold, skew and IR figures as r06 and fewer signal
+transition misses; the views and the figures of these notes were not
+written again from it. The release run r07 (runs/r07_release.rst) failed
+sign-off and is not used here.
 
 The block is not signed off. The sign-off verdict of run r06 is OPEN, not
 PASS, because its failures are held on the pending list
@@ -28,8 +35,9 @@ PASS, because its failures are held on the pending list
 pass. The DRC deck ran on 47 of the die's 231 windows, and LVS traced the
 metal to the cell pins without extracting devices, since the kit has no
 LVS deck. Still open are 146 signal pins over the 80 ps transition limit
-at SS (worst 96.5 ps), 19 at TT and 22 at FF, and a clock transition of
-62.1 ps at TT at one ``ring_clk`` register against 50 ps. The project's own
+at SS (worst 96.5 ps), 19 at TT and 22 at FF (63, none and 22 on vt7),
+and a clock transition of 62.1 ps at TT at one ``ring_clk`` register
+against 50 ps. The project's own
 checks fail on the same ``ring_clk`` branch (74.0 ps at SS at its leaf
 buffer inputs) and on upper clock nets with wire off M6 and M7.
 

@@ -62,3 +62,23 @@ south band, where the strap keep-outs and the hold buffers leave least
 room. A repair that sizes the drivers instead of adding buffers, or one
 that repairs with the extracted parasitics for all nets, is the next
 attempt.
+
+Findings after the run
+======================
+
+A read of the repair stage on the r05 and r06a databases, done after the
+r06 records were written, found:
+
+- Extraction in the same session rewrites the wires of all 62,697 nets,
+  which is why the detailed router took the r05 block up again.
+  ``route_eco.tcl`` and ``route_vt_eco.tcl`` therefore extract in a child
+  session on the database as written.
+- 413 nets in r05 (292 in r06) share their driver's instance name, and the
+  SPEF reader takes their inner nodes for pins of that instance and drops
+  them. In r05 this moved hold at FF from +1.9 to -6.0 ps in the stage
+  report. The renaming now lives in ``net_names.tcl``, which the final
+  report, both repair stages and ``report_stage.tcl`` source.
+- The unrouted nets of the r06a trial were new nets without global routes.
+  Opening ``global_route -start_incremental`` before ``repair_design`` gave
+  no unrouted net in a trial session.
+- None of the repair-stage runs on r05 ended below 500 router markers.

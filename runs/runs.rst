@@ -28,4 +28,12 @@ r06a   7f77b0e    sign-off   +4.3     0     -2.4   \-        0     62,389   8,61
 r06    ff7d02f    global rt. +109.8   0     -28.2  0         \-    64,218   8,802    new tree, clock spacing
 r06    ff7d02f    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 12 rounds
 r06    63af409    sign-off   +2.6     0     +7.7   \-        0     64,218   8,802    routing, DRC, LVS, IR pass
+r07a   \-         clock tree +9.8     0     -7.0   \-        \-    58,948   8,344    r06 placement, all moved
+r07b   efc887a    clock tree +26.7    0     -3.3   \-        \-    59,456   8,393    r06 placement, lower moved
+eco7   029f4a5    det. route \-       \-    \-     \-        3,251 \-       \-       r06 routed, buffers, stopped
+vt7    e49c3c4    filler     +2.6     0     +4.3   \-        0     \-       \-       r06 routed, 159 SLVT swaps
+vt7    e49c3c4    sign-off   +2.6     0     +7.7   \-        0     64,218   8,802    63 slew pins left, OPEN
+r07    e49c3c4    global rt. \-       \-    \-     0         \-    \-       \-       release run, fan-out split
+r07    e49c3c4    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 16 rounds
+r07    e49c3c4    sign-off   -7.2     -9.5  +2.1   \-        0     63,039   8,689    make signoff from empty, FAIL
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

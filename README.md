@@ -12,19 +12,32 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Routed PCU](doc/figures/pcu_routed.png)
 
-The picture is the routed block of run r06 (signal wires by layer, supply
-nets hidden): memory row on the north edge with the ring agent in its
+The picture is the routed block of the release run r07 (signal wires by
+layer, supply nets hidden; `make pictures` on that run's build folder): memory row on the north edge with the ring agent in its
 centre gap, the PHV and output pins along the south edge.
 
-The block is **not signed off**. The closure run r06 (`make finish`, then
-the sign-off command with `--record`, the project's checks and the views on
-the same database) routed the block to zero router markers, and sign-off
-found it clean in routing, deck DRC, LVS and static IR drop, with setup and
-hold met at every corner in both modes. Its verdict is SIGNOFF OPEN: the
-signal transition misses and one ring_clk clock transition miss are open on
-their rows of `signoff/pending`, and two of the project's checks (clock
-layers and clock transition at every tree pin) fail on rows of their own.
-Release 1.0 is not declared.
+The block is **not signed off**, and release 1.0 is not declared.
+
+- Best routed database: run r06 with the threshold swap of the routed block
+  (variant vt7, the r06 block through `route_vt_eco.tcl` and the finishing
+  stages). Sign-off of it passes routing, deck DRC, LVS, static IR drop,
+  setup and hold at every corner in both modes; signal transition (63 pins
+  at SS, 22 at FF) and one ring_clk clock transition (the r06 tree) are
+  open on their rows of `signoff/pending`. The hand-off views and
+  `doc/integration.rst` are those of r06, which differs from vt7 only in
+  159 cells taken to their SLVT twins; they were not written again.
+- Release run r07: one `make signoff` from an empty build folder on a clean
+  clone of commit e49c3c4 (`runs/r07_release.rst`) ran every stage to GDS,
+  the sign-off command, the project's checks and the views. Its verdict is
+  SIGNOFF FAIL: a fan-out limit added to the repair after global routing
+  split the high fan-out nets with weak buffers and left 2,430 pins over
+  80 ps at SS, setup missed by 7.2 ps at two endpoints, and port-register
+  skew reached 86.9 ps. The limit is out of the flow again (commit
+  7d99596); the flow as committed has not been run end to end since.
+- The project's checks of clock layers (pin-access wire below M6 on 409 of
+  412 upper clock nets in r07) and of clock transition at every tree pin
+  (70.9 ps at core_clk leaf buffer inputs in r07) fail on rows of their
+  own.
 
 ### RTL freeze and outline
 
@@ -40,21 +53,26 @@ um. The locked limits hold the die area as a goal (`die_area_um2` at most
 Each figure names the run that produced it (records in `runs/`). The r06
 figures come from the sign-off run recorded in `runs/signoff.csv` and the
 project's checks on the same routed database, built by the flow at commit
-63af409.
+63af409. Variant vt7 is the r06 block after the threshold swap of
+`route_vt_eco.tcl` (commit e49c3c4) and the finishing stages, signed off
+with `signoff run -D variant=vt7` (SIGNOFF OPEN, 27 checks passed; not
+recorded in `runs/signoff.csv`); its setup, hold, skew and IR figures
+equal r06's. Run r07 is the release run from an empty build folder at
+e49c3c4 (`runs/r07_release.rst`, its record in `runs/signoff_r07.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 Mpps | 1000 Mpps | r06 sign-off bench |
 | Latency | 9 cycles, fixed | 9 cycles | r06 sign-off bench |
-| Setup slack at SS, 1.0 ns, with aging | >= 0 | +2.6 ps | r06 sign-off and own check |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +2.6 ps; -7.2 ps in r07 | r06 and vt7 sign-off, r06 own check; r07 sign-off (fails) |
 | Setup slack at SS without aging | reported beside it | +31.7 ps | r06 own check |
 | Hold slack, all corners | >= 0 | +7.7 ps at FF | r06 sign-off |
-| Clock transition, sign-off | 50 ps | 62.1 ps at TT at one ring_clk register | r06 sign-off (open) |
-| Clock transition, every tree pin | 50 ps | 74.0 ps at SS, 19 pins over, at ring_clk leaf buffers; core_clk 51.5 ps | r06 own check (fails) |
-| Clock skew, port registers | 50 ps | 44.9 ps at SS (core_clk latency 339 ps, skew 127 ps) | r06 sign-off |
-| Signal transition | 80 ps | 96.5 ps at SS, 146 pins over (19 at TT, 22 at FF) | r06 sign-off (open) |
-| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 6 of 456 nets within the allowance | r06 own check (fails) |
-| Static IR drop | 2% per rail | 1.92% (13.4 mV) on VDD at a clock buffer on the south edge, 1.14% on VSS (macros estimated at 2.5 mW each) | r06 sign-off |
+| Clock transition, sign-off | 50 ps | 62.1 ps at TT at one ring_clk register; within 50 ps on the r07 tree | r06 and vt7 sign-off (open), r07 sign-off |
+| Clock transition, every tree pin | 50 ps | 74.0 ps at SS, 19 pins over, at ring_clk leaf buffers; 70.9 ps, 10 over, at core_clk leaf buffers in r07 | r06 and r07 own checks (fail) |
+| Clock skew, port registers | 50 ps | 44.9 ps at SS (core_clk latency 339 ps, skew 127 ps); 86.9 ps in r07 | r06 and vt7 sign-off; r07 sign-off (fails) |
+| Signal transition | 80 ps | 91.2 ps at SS, 63 pins over (none at TT, 22 at FF); 146, 19 and 22 before the threshold swap | vt7 and r06 sign-off (open) |
+| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 6 of 456 nets within the allowance; 3 of 412 in r07 | r06 and r07 own checks (fail) |
+| Static IR drop | 2% per rail | 1.92% (13.4 mV) on VDD at a clock buffer on the south edge, 1.14% on VSS; 0.97% and 1.00% in r07 (macros estimated at 2.5 mW each) | r06 and r07 sign-off |
 | Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation | r06 sign-off |
 | Power, workload at TT | reported | 79.4 mW, 42.6 mW of it in the macros (estimated) | r06 sign-off |
 | Cells | about 50,000 | 47,261 synthesized, 64,218 placed and routed | r06 sign-off, stage report |
@@ -77,26 +95,29 @@ drop in sign-off; setup and hold at every corner in both modes, port-register
 skew, equivalence of the routed netlist, gate-level simulation, crossings,
 power and the outline goal; four-state reset and scan shift simulations
 with their bad inputs; the hand-off views with their checks
-(`doc/integration.rst`).
+(`doc/integration.rst`); hold repair at the fast corner's derates at the
+tree and global-route stages (2,932 hold buffers in r07 against 6,698 in
+r06); the release run from an empty build folder through every stage,
+sign-off, the project's checks and the views (r07).
 
-Open (rows of `signoff/pending`, run r06, each with its record):
+Open (rows of `signoff/pending`, each with its records):
 
-- 146 pins over the 80 ps signal transition at SS. Three attempts are
-  recorded in `runs/r06_transition.rst`: a repair on the routed r05 block
-  (stopped), a 20% repair margin at global route (1,432 to 111 on r06a and
-  146 on r06), and an incremental repair on the routed r06a block, which
-  left 186 router markers and is therefore not part of the flow.
-- ring_clk clock transition: 62.1 ps at TT at one register in sign-off, and
-  74.0 ps at SS at ring_clk leaf buffer inputs in the project's check,
-  behind two branch buffers that stand about 25 um from their loads
-  (`runs/r06_clock_tree.rst`). The core_clk tree reaches 51.5 ps at one
-  leaf buffer input.
-- Clock layers: the global router now keeps the upper clock nets on M6 and
-  M7 (double spacing rule), but the detailed router's pin access leaves
-  wire beyond the 0.110 um stack allowance on 450 of 456 nets
-  (`runs/r06_clock_layers.rst`).
-- The saving of hold buffers at the tree stage (fresh FF derates) was undone
-  by the repair after global routing, which still uses the SS derates.
+- Signal transition: 63 pins over 80 ps at SS and 22 at FF on vt7 (146,
+  19 and 22 on r06). Six attempts are recorded in
+  `runs/r06_transition.rst` and `runs/r07_transition.rst`: a repair on the
+  routed r05 block (stopped), a 20% repair margin at global route, an
+  incremental repair on the routed r06a block (router markers left), the
+  same with extracted parasitics on r06 (stopped at 3,251 markers), a
+  fan-out limit at global route (worse, taken out again) and the threshold
+  swap on the routed block, which is now a flow stage (`route_vt_eco.tcl`).
+- Clock transition: the r06 tree reads 62.1 ps at TT at one ring_clk
+  register. The r07 tree, with leaf and branch buffers put back at their
+  loads, meets sign-off's limit, but the project's check reads 70.9 ps at
+  core_clk leaf buffer inputs, and its port-register skew rose to 86.9 ps
+  (`runs/r07_clock_tree.rst`).
+- Clock layers: pin-access wire below M6 on 409 of 412 upper clock nets in
+  r07 (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`); two
+  attempts reached a routed block, a third (placement padding) was stopped.
 
 ## Building and testing
 
@@ -125,7 +146,7 @@ Other targets:
 | `make own-checks` | the project's checks of the routed block |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, each checked |
 | `make pictures` | routed layout, clock tree by level and IR-drop map in `doc/figures`, worst-path excerpts in `runs/excerpts` |
-| `make route-eco` | transition repair on the routed block, for evaluation only |
+| `make route-eco` | transition repair by buffering on the routed block, for evaluation only (the threshold swap of `route_vt_eco.tcl` runs in the filler stage) |
 | `make check-xprop`, `make check-scan` | four-state reset and scan shift simulations |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
