@@ -10,7 +10,7 @@ Run r07 is one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
 commit e49c3c4, with ``build/`` linked to an empty cache folder and the
 Makefile's eight threads. It took every stage from the committed files to
 GDS, then the sign-off command, the project's own checks and the views.
-It started at 15:26 and ended at @END@ (UTC); detailed routing ran next to
+It started at 15:26 and ended at 18:46 (UTC); detailed routing ran next to
 other runs for most of its time. An earlier clone of efc887a, started at
 14:33 without the threshold swap, was stopped in detailed routing to give
 r07 the cores; its global-route figures are quoted below as r07-1.
@@ -73,9 +73,39 @@ at every corner, equivalence, gate-level simulation, crossings and power.
 Project checks
 ==============
 
-@CHECKS@
+``make own-checks`` gave 10 passed and 4 failed. Every bad-input case
+failed as it must (clock layers, aging slack, clock transition, SLVT share,
+scan shift, four-state reset, pin order), and the floorplan rules (21
+items), the SLVT share (9.9%), the starting utilization (48.00%) and the
+four-state reset simulation passed. Failed:
+
+- clock layers: 409 of 412 upper clock nets with wire below M6 beyond the
+  0.110 um allowance (runs/r07_clock_layers.rst);
+- aging slack: -7.2 ps at SS with aging, +33.0 ps without;
+- clock transition at every tree pin: 70.9 ps at SS, 10 pins over 50 ps,
+  all core_clk leaf buffer inputs (62.2 ps at TT, 59.9 ps at FF);
+- scan shift: chain 6 does not give back its input at any length with the
+  inversion that its 662 flip-flops give, while the other 11 chains shift.
+  A copy of the bench that takes chain 6 with the other polarity found it
+  shifting with 661 cycles of delay, so one element of the chain passes its
+  input on at the same clock edge in this simulation, which has no cell
+  delays. Sign-off's hold check in shift mode passed on the same block
+  (+2.1 ps at FF), so this is most likely a race of the zero-delay clock
+  trees in the simulation; the element was not found. The floorplan rules
+  trace all 12 chains from scan_in to scan_out with the 6 lockup latches,
+  and the same simulation passed on r06. The check stays failed and is
+  listed in signoff/pending.
 
 Views
 =====
 
-@VIEWS@
+``make views`` wrote the abstract, the netlists, the pin and scan tables
+and the four timing models, and then stopped at the check of the top's
+constraints: the ring_clk register that the port delays take as reference
+lies 8.4 ps from the clock's mean arrival at SS, against the 5 ps that
+``mk/views.mk`` allows. The pin-order check, the model comparison, the GDS
+check and the notes did not run. The views of r06 remain the hand-off
+views (doc/integration.rst).
+
+Release 1.0 is not declared: the run did not give SIGNOFF PASS, and four
+of the project's checks and the views failed.

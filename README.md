@@ -32,8 +32,13 @@ The block is **not signed off**, and release 1.0 is not declared.
   SIGNOFF FAIL: a fan-out limit added to the repair after global routing
   split the high fan-out nets with weak buffers and left 2,430 pins over
   80 ps at SS, setup missed by 7.2 ps at two endpoints, and port-register
-  skew reached 86.9 ps. The limit is out of the flow again (commit
-  7d99596); the flow as committed has not been run end to end since.
+  skew reached 86.9 ps. Four of the project's checks failed (clock
+  layers, aging slack, clock transition at every tree pin, and scan shift,
+  where chain 6 shifted one cycle early in the zero-delay simulation), and
+  the views stopped at the check of the top's constraints (a ring_clk
+  reference register 8.4 ps from the mean against 5 ps). The fan-out limit
+  is out of the flow again (commit 7d99596); the flow as committed has not
+  been run end to end since.
 - The project's checks of clock layers (pin-access wire below M6 on 409 of
   412 upper clock nets in r07) and of clock transition at every tree pin
   (70.9 ps at core_clk leaf buffer inputs in r07) fail on rows of their
@@ -79,7 +84,7 @@ e49c3c4 (`runs/r07_release.rst`, its record in `runs/signoff_r07.csv`).
 | SLVT share | at most 28% | 8.9% | r06 own check |
 | Starting utilization | 48% | 48.0% | CI floorplan rules |
 | Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r06 sign-off |
-| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r06 own checks |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12; chain 6 one cycle early in the r07 simulation | r06 own checks; r07 own check (fails) |
 | Four-state reset | no unknown output after reset | passes | r06 own check |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI function run |
 | Coverage | 90% lines and branches | 100% and 100% | CI function run, r06 sign-off |
@@ -118,6 +123,10 @@ Open (rows of `signoff/pending`, each with its records):
 - Clock layers: pin-access wire below M6 on 409 of 412 upper clock nets in
   r07 (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`); two
   attempts reached a routed block, a third (placement padding) was stopped.
+- Scan shift: chain 6 of the r07 netlist shifts one cycle early in the
+  zero-delay simulation; not traced to its element (`runs/r07_release.rst`).
+- Views: the r07 views stopped at the top constraints' reference-register
+  check; the hand-off views are r06's.
 
 ## Building and testing
 
