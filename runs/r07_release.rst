@@ -91,7 +91,12 @@ four-state reset simulation passed. Failed:
   input on at the same clock edge in this simulation, which has no cell
   delays. Sign-off's hold check in shift mode passed on the same block
   (+2.1 ps at FF), so this is most likely a race of the zero-delay clock
-  trees in the simulation; the element was not found. The floorplan rules
+  trees in the simulation. A likely place is the lockup latch: in chain 6
+  the ring_clk flip-flop ahead of ``scan_lockup_6``
+  (``u_agent.u_node.forward[73]``) and the latch itself each sit six
+  buffers below the ring_clk pin, so in the simulation the flip-flop's new
+  output and the latch's closing edge fall on the same step. This was read
+  from the netlist and not proven in the simulation. The floorplan rules
   trace all 12 chains from scan_in to scan_out with the 6 lockup latches,
   and the same simulation passed on r06. The check stays failed and is
   listed in signoff/pending.
