@@ -15,8 +15,9 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 The picture is the routed block of the release run r07 (signal wires by
 layer, supply nets hidden; `make pictures` on that run's build folder, which
 also wrote the clock-tree and IR-drop maps in `doc/figures` and the
-worst-path excerpts in `runs/excerpts`, all of run r07 at e49c3c4): memory row on the north edge with the ring agent in its
-centre gap, the PHV and output pins along the south edge.
+worst-path excerpts in `runs/excerpts`, all of run r07 at e49c3c4):
+memory row on the north edge with the ring agent in its centre gap, the
+PHV and output pins along the south edge.
 
 The block is **not signed off**, and release 1.0 is not declared.
 
