@@ -91,15 +91,23 @@ four-state reset simulation passed. Failed:
   input on at the same clock edge in this simulation, which has no cell
   delays. Sign-off's hold check in shift mode passed on the same block
   (+2.1 ps at FF), so this is most likely a race of the zero-delay clock
-  trees in the simulation. A likely place is the lockup latch: in chain 6
-  the ring_clk flip-flop ahead of ``scan_lockup_6``
-  (``u_agent.u_node.forward[73]``) and the latch itself each sit six
-  buffers below the ring_clk pin, so in the simulation the flip-flop's new
-  output and the latch's closing edge fall on the same step. This was read
-  from the netlist and not proven in the simulation. The floorplan rules
-  trace all 12 chains from scan_in to scan_out with the 6 lockup latches,
-  and the same simulation passed on r06. The check stays failed and is
-  listed in signoff/pending.
+  trees in the simulation. The record first named the lockup latch as the
+  likely place. A trace of every element of chain 6 over 750 cycles in the
+  r07 netlist (the bench's simulation with each element's output sampled
+  once a cycle) showed the latch working as intended and found the race at
+  element 452, ``u_output.s8_key_a[67]``, which always took the new value
+  of ``u_align.s2_phv[704]`` at the same edge. In the simulation the launch
+  clock passes 10 zero-delay stages (a gated branch), the capture clock 18
+  (with 8 delay buffers), and the new output reaches the scan input
+  through three hold buffers before the capture edge, in the order that
+  the simulator happens to take. Sign-off's shift-mode timing reads that
+  path at +23.4 ps of hold at FF. The flip-flop and latch models of
+  ``flow/checks/cell_models.tcl`` now give their outputs a 20 ps
+  clock-to-output delay, less than a real cell's 26 to 46 ps, so that a
+  capture always takes the data from before the edge. With it the check
+  passed on the r07 and r06 netlists, with all 12 chains at the lengths
+  counted in the netlist, and the check on a netlist with chain 3 cut
+  failed as before. The bench and its rules are unchanged.
 
 Views
 =====
