@@ -19,6 +19,8 @@ export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -buf_lis
 export CTS_MAX_FANOUT      = 10
 export CTS_MAX_WIRE_LENGTH = 50
 export CTS_CLOCK_SPACING   = 1
+export CTS_GATE_REACH      = 60
+export CTS_SLEW_TARGET     = 35
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_post.tcl
 
@@ -30,9 +32,11 @@ export PCU_SDC_FILE           = $(FLOW_DIR)/constraints/func.sdc
 # Repair
 # Hold is repaired with the fast corner's derates. HOLD_REPAIR_SETUP_MARGIN
 # stands for the 4% of aging that the slow corner then lacks on a path of
-# about 1 ns.
+# about 1 ns. Setup is repaired 10 ps beyond the limit, since the worst
+# path of run r07 (a memory's write data) read +1.7 ps at global routing
+# and -7.2 ps at sign-off.
 export HOLD_SLACK_MARGIN        = 10
-export SETUP_SLACK_MARGIN       = 0
+export SETUP_SLACK_MARGIN       = 10
 export HOLD_REPAIR_DERATES      = fast
 export HOLD_REPAIR_SETUP_MARGIN = 40
 
@@ -41,6 +45,13 @@ export HOLD_REPAIR_SETUP_MARGIN = 40
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
+
+# Nets of more loads than this are split by location before routing, in
+# groups of at most FANOUT_SPLIT_GROUP loads behind one buffer each
+# (global_route_pre.tcl)
+export FANOUT_SPLIT_LOADS  = 24
+export FANOUT_SPLIT_GROUP  = 16
+export FANOUT_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 
 # The stage writes its database also with overflow left, so that the
 # congestion map can be read; the route stage of the Makefile refuses to

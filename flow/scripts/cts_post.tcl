@@ -316,7 +316,132 @@ foreach name $::memory_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Long clock wires and weak clock gates
+# Gated branches
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder balances a clock gate as one sink, so the registers
+# behind it come a gate and up to two buffer levels after the free
+# registers (run r07: memory 5's raw-word registers 87 ps after the mean
+# at SS, and the scan outputs that end on them over the port-register
+# skew limit). Each gate is hung from the tree net above it that brings
+# its registers nearest the mean arrival of all registers of its clock.
+# The climb passes only buffers and stops at a driver more than
+# CTS_GATE_REACH um from the gate. The net repair below buffers the longer
+# new input wires, which gives back about one buffer delay of the climb.
+proc late_arrival_ps {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set path   [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Clock port above a tree net
+proc tree_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match *_port_buffer [$driver getName]]} {
+      return [string range [$driver getName] 0 end-12]
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  utl::error FLW 944 "cts_post: no clock port above [$net getName]"
+}
+
+# Mean register arrival of each clock, and each gate's registers against it
+proc gate_offsets {} {
+  set db [ord::get_db]
+  set means {}
+  foreach clock {core_clk ring_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if {[[$db findMaster [[[$pin instance] cell] name]] isBlock]} {
+        continue
+      }
+      set total [expr {$total + [late_arrival_ps $pin]}]
+      incr count
+    }
+    dict set means $clock [expr {$count ? $total / $count : 0.0}]
+  }
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} {
+      continue
+    }
+    set mean 0.0
+    foreach pin $registers {
+      set mean [expr {$mean + [late_arrival_ps [get_pins $pin]]}]
+    }
+    set mean [expr {$mean / [llength $registers]}]
+    lappend offsets [list $inst [llength $registers] $mean [dict get $means [tree_clock [[$inst findITerm CLK] getNet]]]]
+  }
+  return $offsets
+}
+
+set lifted 0
+set reach  [expr {$::env(CTS_GATE_REACH) * $dbu}]
+foreach entry [gate_offsets] {
+  lassign $entry inst count mean target
+  lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+  set net  [[$inst findITerm CLK] getNet]
+  set here [late_arrival_ps [get_pins "[$inst getName]/CLK"]]
+  set best [list [expr {abs($mean - $target)}] $net]
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    set input  [$driver findITerm A]
+    if {$input eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] ||
+        [string match *_port_buffer [$driver getName]]} {
+      break
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      break
+    }
+    set net [$input getNet]
+    set above [late_arrival_ps [get_pins "[$driver getName]/A"]]
+    set error [expr {abs($mean - ($here - $above) - $target)}]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  set net [lindex $best 1]
+  if {$net ne [[$inst findITerm CLK] getNet]} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    incr lifted
+    utl::report [format "cts_post: %s hung from %s, %d registers at %.0f ps against a mean of %.0f ps" \
+      [$inst getName] [$net getName] $count $mean $target]
+  }
+}
+utl::report "cts_post: $lifted clock gates hung higher in the tree"
+
+# ----------------------------------------------------------------------------
+# Long clock wires
 # ----------------------------------------------------------------------------
 
 # Some H-tree nets still reach cluster buffers up to 100 um away, and the
@@ -328,23 +453,79 @@ foreach name $::memory_clock_pins {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 
-# A weak clock gate whose output transition exceeds 40 ps becomes an
-# ICGx4. The gates are barred from synthesis and repair, so nothing else
-# sizes them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+
+# ----------------------------------------------------------------------------
+# Tree drivers
+# ----------------------------------------------------------------------------
+
+# A clock net whose loads read more than CTS_SLEW_TARGET ps at SS gets
+# the next drive strength of its driver, up to three times. In run r07
+# the routed branch nets of nine leaf buffers over 50 to 76 um read 70.9 ps
+# at the leaf buffer inputs where the placement estimate gave 52.4 ps, and
+# a BUFx12f alone gave 47.6 ps at its output there. The gates and the
+# repair buffers on the tree are barred from synthesis and repair, so
+# nothing else sizes them. A tree buffer held in place above grows in
+# place, and is set free for the legalization.
+set ladders {
+  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
 set upsized 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICGx[12]_} [[$inst getMaster] getName]]} {
-    continue
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^([A-Za-z]+x[0-9a-z]+)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set next ""
+    foreach ladder $ladders {
+      set index [lsearch -exact $ladder $size]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        set next [lindex $ladder [expr {$index + 1}]]_$flavour
+      }
+    }
+    if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::env(CTS_SLEW_TARGET)} {
+      $driver swapMaster [$db findMaster $next]
+      if {[$driver getPlacementStatus] eq "FIRM"} {
+        $driver setPlacementStatus PLACED
+      }
+      incr changed
+    }
   }
-  if {[get_property [get_pins "[$inst getName]/GCLK"] slew_max] > 40} {
-    $inst swapMaster $gate_master
-    incr upsized
+  incr upsized $changed
+  estimate_parasitics -placement
+  if {!$changed} {
+    break
   }
 }
-utl::report "cts_post: $upsized clock gates upsized"
+utl::report "cts_post: $upsized clock net drivers upsized"
+
+# Gated registers against the mean once the tree is complete
+set worst {}
+foreach entry [gate_offsets] {
+  lassign $entry inst count mean target
+  if {$worst eq "" || abs($mean - $target) > abs([lindex $worst 2] - [lindex $worst 3])} {
+    set worst $entry
+  }
+}
+utl::report [format "cts_post: gated registers at most %+.0f ps from their clock's mean (%s)" \
+  [expr {[lindex $worst 2] - [lindex $worst 3]}] [[lindex $worst 0] getName]]
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
