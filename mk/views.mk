@@ -18,9 +18,11 @@ VIEW_AGING := 1.04
 VIEW_MODEL_LIMIT     := 2
 VIEW_MODEL_PESSIMISM := 20
 
-# The top's constraints take the SS reference registers at every corner.
-# Each must stay this close to its clock's mean arrival at TT and FF (run
-# r05: 1.7 ps at most).
+# The top's constraints take the SS reference registers at every corner,
+# where the block's own constraints take the register nearest the mean at
+# that corner. The two must arrive this close at TT and FF (run r07:
+# 2.7 ps at most). The ring_clk registers of r07 arrive in three groups,
+# none within 5 ps of the mean, so the mean itself is no usable measure.
 VIEW_REFERENCE_LIMIT := 5
 
 VIEWS_OPENROAD = $(OPENROAD) -threads 4

@@ -166,9 +166,19 @@ def latencies(path):
     return pins, {clock: sum(values.values()) / len(values) for clock, values in pins.items()}
 
 
+def corner_references(path):
+    """{clock: {pin}} of the reference pins that a corner's constraints give their port delays."""
+    found = collections.defaultdict(set)
+    for command in commands(path):
+        match = re.search(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]", command)
+        if match:
+            found[match.group(1)].add(match.group(2))
+    return found
+
+
 def check(args):
     """The file, read back alone, must give the kept part of the flow's constraints at its corner, and the same
-    apart from the reference pins at the other corners, whose offset from each clock's mean is reported."""
+    apart from the reference pins at the other corners, whose arrival must stay near that of each corner's own."""
     def kept(path, anonymous=False):
         found = collections.Counter()
         for command in commands(path):
@@ -191,19 +201,29 @@ def check(args):
                  f"{sum(extra.values())} more than the flow's constraints at {corner}")
 
         pins, means = latencies(f"{args.work}/clocks_{corner}.tsv")
+        own = corner_references(f"{args.work}/func_{corner}.sdc")
         for pin in references:
             clock = next((clock for clock in pins if pin in pins[clock]), None)
             if clock is None:
                 fail(f"reference pin {pin} is no register clock pin at {corner}")
+            if len(own.get(clock, ())) != 1:
+                fail(f"the constraints at {corner} give {len(own.get(clock, ()))} reference pins for {clock}, not one")
+            chosen = next(iter(own[clock]))
+            if chosen not in pins[clock]:
+                fail(f"the reference pin {chosen} of {clock} at {corner} is no register clock pin")
             offset = pins[clock][pin] - means[clock]
-            print(f"top_sdc: {corner} {clock} reference {pin} {pins[clock][pin]:.1f} ps, mean {means[clock]:.1f} ps, "
-                  f"offset {offset:+.1f} ps")
-            if abs(offset) > args.limit:
-                fail(f"the reference pin of {clock} lies {offset:+.1f} ps from the mean at {corner}, "
-                     f"more than {args.limit} ps")
+            error = pins[clock][pin] - pins[clock][chosen]
+            print(f"top_sdc: {corner} {clock} reference {pin} {pins[clock][pin]:.1f} ps, mean {means[clock]:.1f} ps "
+                  f"(offset {offset:+.1f} ps), the corner's own reference {chosen} {pins[clock][chosen]:.1f} ps "
+                  f"(difference {error:+.1f} ps)")
+            # The block's constraints take at each corner the register nearest the mean as reference. The
+            # top takes the SS one everywhere, and is off by the difference between the two.
+            if abs(error) > args.limit:
+                fail(f"the reference pin of {clock} arrives {error:+.1f} ps from the reference that the block's "
+                     f"constraints take at {corner}, more than {args.limit} ps")
     print(f"PASS top_sdc: {args.top} read alone gives the flow's {sum(have.values())} clock, mode, port and "
           f"exception commands at {args.corner}, and at {', '.join(args.others)} with reference pins within "
-          f"{args.limit} ps of the mean arrival")
+          f"{args.limit} ps of those that the block's constraints take there")
 
 
 def main():
