@@ -21,6 +21,8 @@ export CTS_MAX_WIRE_LENGTH = 50
 export CTS_CLOCK_SPACING   = 1
 export CTS_GATE_REACH      = 60
 export CTS_SLEW_TARGET     = 35
+export CTS_SCAN_END_WINDOW = 100
+export CTS_SCAN_END_OFFSET = 20
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_post.tcl
 

@@ -369,7 +369,7 @@ proc tree_clock {net} {
 }
 
 # Mean register arrival of each clock, and each gate's registers against it
-proc gate_offsets {} {
+proc register_means {} {
   set db [ord::get_db]
   set means {}
   foreach clock {core_clk ring_clk} {
@@ -384,6 +384,11 @@ proc gate_offsets {} {
     }
     dict set means $clock [expr {$count ? $total / $count : 0.0}]
   }
+  return $means
+}
+
+proc gate_offsets {} {
+  set means   [register_means]
   set offsets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -526,6 +531,78 @@ foreach entry [gate_offsets] {
 }
 utl::report [format "cts_post: gated registers at most %+.0f ps from their clock's mean (%s)" \
   [expr {[lindex $worst 2] - [lindex $worst 3]}] [[lindex $worst 0] getName]]
+
+# ----------------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------------
+
+# The last flip-flop of a chain drives scan_out, so in functional mode it is
+# a port register, held within 50 ps of its clock's mean arrival. The
+# stitching chose it by place alone, and in run r07 five chains ended on
+# raw-word registers behind memory clock gates, up to 87 ps after the mean
+# at SS. Of the last CTS_SCAN_END_WINDOW flip-flops of a chain, within its
+# last clock domain, the one nearest the mean moves to the end when the
+# present end lies more than CTS_SCAN_END_OFFSET ps from it. Its successor
+# takes over its scan input. Every element still inverts once, so the
+# chain keeps its length and polarity.
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+set means      [register_means]
+set reordered  0
+set window     $::env(CTS_SCAN_END_WINDOW)
+set limit      $::env(CTS_SCAN_END_OFFSET)
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  set out_buffer [$block findInst "scan_out_buffer_$chain"]
+  set out_input  [$out_buffer findITerm A]
+  set last       [scan_trace_source [$out_input getNet]]
+  set clock      [scan_trace_clock_port [[$last findITerm CLK] getNet]]
+  set mean       [dict get $means $clock]
+  set offset     [expr {[late_arrival_ps [get_pins "[$last getName]/CLK"]] - $mean}]
+  if {abs($offset) <= $limit} {
+    continue
+  }
+
+  # Candidates back from the end, within the last domain
+  set best [list [expr {abs($offset)}] "" $offset]
+  set inst $last
+  for {set index 0} {$index < $window} {incr index} {
+    set inst [scan_trace_source [[$inst findITerm SI] getNet]]
+    if {![string match *_p_odb__dbInst $inst] || ![string match SDFH* [[$inst getMaster] getName]] ||
+        [scan_trace_clock_port [[$inst findITerm CLK] getNet]] ne $clock} {
+      break
+    }
+    if {[scan_trace_first_stage $inst]} {
+      continue
+    }
+    set candidate [expr {[late_arrival_ps [get_pins "[$inst getName]/CLK"]] - $mean}]
+    if {abs($candidate) < [lindex $best 0]} {
+      set best [list [expr {abs($candidate)}] $inst $candidate]
+    }
+  }
+  set moved [lindex $best 1]
+  if {$moved eq "" || [lindex $best 0] > abs($offset) - $limit / 2.0} {
+    utl::report [format "cts_post: chain %d ends on %s at %+.0f ps from the mean, no better end" \
+      $chain [$last getName] $offset]
+    continue
+  }
+
+  # The successor of the moved flip-flop takes its scan input, the moved
+  # flip-flop follows the old end, and scan_out follows the moved one.
+  set moved_input [[$moved findITerm SI] getNet]
+  set moved_output [[$moved findITerm QN] getNet]
+  lassign [scan_trace_next $moved_output] successor_iterm
+  $successor_iterm disconnect
+  $successor_iterm connect $moved_input
+  set end_net [$out_input getNet]
+  [$moved findITerm SI] disconnect
+  [$moved findITerm SI] connect $end_net
+  $out_input disconnect
+  $out_input connect $moved_output
+  incr reordered
+  utl::report [format "cts_post: chain %d ends on %s at %+.0f ps from the mean instead of %s at %+.0f ps" \
+    $chain [$moved getName] [lindex $best 2] [$last getName] $offset]
+}
+utl::report "cts_post: $reordered scan chains end on another flip-flop"
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

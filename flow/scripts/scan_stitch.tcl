@@ -29,47 +29,6 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Synchronizer first stages
-# ----------------------------------------------------------------------------
-
-# Source of a net behind port buffers, repeaters and inverters: a port name,
-# an instance, or nothing
-proc net_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# A first stage samples a reset port or a flip-flop of the other clock. It
-# must not end a chain, because its output may be metastable.
-proc first_stage {inst domain} {
-  set source [net_source [[$inst findITerm D] getNet]]
-  if {$source in {core_rst_n ring_rst_n}} {
-    return 1
-  }
-  return [expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]}]
-}
-
-# ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
 
@@ -116,7 +75,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # The nearest flip-flop that is no first stage moves to the chain end
   for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
-    if {![first_stage [lindex $members $i] $domain]} {
+    if {![scan_trace_first_stage [lindex $members $i]]} {
       break
     }
   }

@@ -1,9 +1,9 @@
 # ============================================================================
 # scan_trace.tcl  Scan chain and clock tracing through buffers
 # ============================================================================
-# Shared by the stitching (scan_stitch.tcl), the floorplan rules
-# (flow/checks/floorplan_rules.tcl) and the scan chain view
-# (flow/views/scan_chains.tcl).
+# Shared by the stitching (scan_stitch.tcl), the tree stage's chain ends
+# (cts_post.tcl), the floorplan rules (flow/checks/floorplan_rules.tcl) and
+# the scan chain view (flow/views/scan_chains.tcl).
 
 # The chain element behind a net: the scan input of a flip-flop or the data
 # input of a lockup latch, through the port, hold and repair buffers, as
@@ -54,4 +54,45 @@ proc scan_trace_clock_port {net} {
     }
   }
   return ""
+}
+
+# Source of a net behind port buffers, repeaters and inverters: a port name,
+# an instance, or nothing
+proc scan_trace_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A first stage samples a reset port or a flip-flop of the other clock. It
+# must not end a chain, because its output may be metastable.
+proc scan_trace_first_stage {inst} {
+  set source [scan_trace_source [[$inst findITerm D] getNet]]
+  if {$source in {core_rst_n ring_rst_n}} {
+    return 1
+  }
+  if {![string match *_p_odb__dbInst $source] || ![string match SDFH* [[$source getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[scan_trace_clock_port [[$source findITerm CLK] getNet]] ne
+                [scan_trace_clock_port [[$inst findITerm CLK] getNet]]}]
 }
