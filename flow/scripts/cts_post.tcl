@@ -329,8 +329,11 @@ estimate_parasitics -placement
 # skew limit). Each gate is hung from the tree net above it that brings
 # its registers nearest the mean arrival of all registers of its clock.
 # The climb passes only buffers and stops at a driver more than
-# CTS_GATE_REACH um from the gate. The net repair below buffers the longer
-# new input wires, which gives back about one buffer delay of the climb.
+# CTS_GATE_REACH um from the gate, and a net takes no more gates once it
+# has the tree's fan-out of CTS_MAX_FANOUT loads (on the r08 placement
+# eleven mask gates went onto one net, whose BUFx24 driver then gave
+# 54.6 ps at the farthest). The net repair below buffers the longer new
+# input wires, which gives back about one buffer delay of the climb.
 proc late_arrival_ps {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
@@ -430,7 +433,7 @@ foreach entry [gate_offsets] {
     set net [$input getNet]
     set above [late_arrival_ps [get_pins "[$driver getName]/A"]]
     set error [expr {abs($mean - ($here - $above) - $target)}]
-    if {$error < [lindex $best 0]} {
+    if {$error < [lindex $best 0] && [llength [$net getITerms]] <= $::env(CTS_MAX_FANOUT)} {
       set best [list $error $net]
     }
   }
