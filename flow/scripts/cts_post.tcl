@@ -607,6 +607,65 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
 }
 utl::report "cts_post: $reordered scan chains end on another flip-flop"
 
+# The first flip-flop of a chain samples scan_in and is a port register as
+# well (run r08: memory 7's raw-word register at the start of chain 9,
+# 83 ps after the mean at SS). The one nearest the mean among the first
+# CTS_SCAN_END_WINDOW of the chain, in the first clock domain, moves to
+# the start in the same way.
+set restarted 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set in_buffer [$block findInst "scan_in_buffer_$chain"]
+  lassign [scan_trace_next [[$in_buffer findITerm Y] getNet]] first_iterm
+  set first  [$first_iterm getInst]
+  set clock  [scan_trace_clock_port [[$first findITerm CLK] getNet]]
+  set mean   [dict get $means $clock]
+  set offset [expr {[late_arrival_ps [get_pins "[$first getName]/CLK"]] - $mean}]
+  if {abs($offset) <= $limit} {
+    continue
+  }
+
+  set best [list [expr {abs($offset)}] "" $offset]
+  set inst $first
+  for {set index 0} {$index < $window} {incr index} {
+    set next [scan_trace_next [[$inst findITerm QN] getNet]]
+    if {$next eq ""} {
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] ||
+        [scan_trace_clock_port [[$inst findITerm CLK] getNet]] ne $clock} {
+      break
+    }
+    set candidate [expr {[late_arrival_ps [get_pins "[$inst getName]/CLK"]] - $mean}]
+    if {abs($candidate) < [lindex $best 0]} {
+      set best [list [expr {abs($candidate)}] $inst $candidate]
+    }
+  }
+  set moved [lindex $best 1]
+  if {$moved eq "" || [lindex $best 0] > abs($offset) - $limit / 2.0} {
+    utl::report [format "cts_post: chain %d starts on %s at %+.0f ps from the mean, no better start" \
+      $chain [$first getName] $offset]
+    continue
+  }
+
+  # The successor of the moved flip-flop takes its scan input, the moved
+  # flip-flop takes scan_in, and the old start follows the moved one.
+  set moved_input  [[$moved findITerm SI] getNet]
+  set moved_output [[$moved findITerm QN] getNet]
+  set start_net    [$first_iterm getNet]
+  lassign [scan_trace_next $moved_output] successor_iterm
+  $successor_iterm disconnect
+  $successor_iterm connect $moved_input
+  [$moved findITerm SI] disconnect
+  [$moved findITerm SI] connect $start_net
+  $first_iterm disconnect
+  $first_iterm connect $moved_output
+  incr restarted
+  utl::report [format "cts_post: chain %d starts on %s at %+.0f ps from the mean instead of %s at %+.0f ps" \
+    $chain [$moved getName] [lindex $best 2] [$first getName] $offset]
+}
+utl::report "cts_post: $restarted scan chains start on another flip-flop"
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
