@@ -36,4 +36,17 @@ vt7    e49c3c4    sign-off   +2.6     0     +7.7   \-        0     64,218   8,80
 r07    e49c3c4    global rt. \-       \-    \-     0         \-    \-       \-       release run, fan-out split
 r07    e49c3c4    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 16 rounds
 r07    e49c3c4    sign-off   -7.2     -9.5  +2.1   \-        0     63,039   8,689    make signoff from empty, FAIL
+c0     e49c3c4    clock tree +18.2    0     -0.6   \-        \-    59,260   8,375    r07 placement, r07 flow
+c1     e49c3c4    clock tree +43.8    0     -5.7   \-        \-    59,197   8,366    builder buffer distance 50
+c3     \-         clock tree +18.2    0     -0.9   \-        \-    59,424   8,392    gates hung, 100 ps at a gate
+c4     \-         clock tree +25.3    0     -1.7   \-        \-    59,438   8,396    gates hung, drivers sized
+c5     94b873f    clock tree +21.7    0     -3.4   \-        \-    59,315   8,384    gates hung, net repair after
+c5     94b873f    global rt. +12.6    0     \-     0         \-    \-       \-       fan-out split, 908 hold bufs
+c6     \-         clock tree \-       \-    -139.6 \-        \-    \-       \-       leaf trimming, stopped
+r08    94b873f    global rt. +14.7    0     \-     0         \-    \-       \-       release run, 814 split bufs
+r08    94b873f    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 12 rounds
+r08    94b873f    sign-off   +16.6    0     +6.7   \-        0     63,107   8,734    make signoff from empty, FAIL
+c7     72c199c    clock tree +1.6     0     +2.1   \-        \-    59,325   8,385    r08 placement, chain ends
+c8     72c199c    clock tree +0.3     0     +2.1   \-        \-    59,322   8,385    chain end window 100
+c9     5cac996    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    gate fan-out cap
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

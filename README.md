@@ -12,40 +12,39 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Routed PCU](doc/figures/pcu_routed.png)
 
-The picture is the routed block of the release run r07 (signal wires by
+The picture is the routed block of the release run r08 (signal wires by
 layer, supply nets hidden; `make pictures` on that run's build folder, which
 also wrote the clock-tree and IR-drop maps in `doc/figures` and the
-worst-path excerpts in `runs/excerpts`, all of run r07 at e49c3c4):
+worst-path excerpts in `runs/excerpts`, all of run r08 at 94b873f):
 memory row on the north edge with the ring agent in its centre gap, the
 PHV and output pins along the south edge.
 
 The block is **not signed off**, and release 1.0 is not declared.
 
-- Best routed database: run r06 with the threshold swap of the routed block
-  (variant vt7, the r06 block through `route_vt_eco.tcl` and the finishing
-  stages). Sign-off of it passes routing, deck DRC, LVS, static IR drop,
-  setup and hold at every corner in both modes; signal transition (63 pins
-  at SS, 22 at FF) and one ring_clk clock transition (the r06 tree) are
-  open on their rows of `signoff/pending`. The hand-off views and
-  `doc/integration.rst` are those of r06, which differs from vt7 only in
-  159 cells taken to their SLVT twins; they were not written again.
-- Release run r07: one `make signoff` from an empty build folder on a clean
-  clone of commit e49c3c4 (`runs/r07_release.rst`) ran every stage to GDS,
-  the sign-off command, the project's checks and the views. Its verdict is
-  SIGNOFF FAIL: a fan-out limit added to the repair after global routing
-  split the high fan-out nets with weak buffers and left 2,430 pins over
-  80 ps at SS, setup missed by 7.2 ps at two endpoints, and port-register
-  skew reached 86.9 ps. Four of the project's checks failed (clock
-  layers, aging slack, clock transition at every tree pin, and scan shift,
-  where chain 6 shifted one cycle early in the zero-delay simulation), and
-  the views stopped at the check of the top's constraints (a ring_clk
-  reference register 8.4 ps from the mean against 5 ps). The fan-out limit
-  is out of the flow again (commit 7d99596); the flow as committed has not
-  been run end to end since.
-- The project's checks of clock layers (pin-access wire below M6 on 409 of
-  412 upper clock nets in r07) and of clock transition at every tree pin
-  (70.9 ps at core_clk leaf buffer inputs in r07) fail on rows of their
-  own.
+- Release run r08: one `make signoff` from an empty build folder on a clean
+  clone of commit 94b873f (`runs/r08_release.rst`) ran every stage to GDS
+  with zero router markers, the sign-off command and the project's checks.
+  Its verdict is SIGNOFF FAIL on two checks. Port-register skew reads
+  83.8 ps at SS against 50 ps (nine registers, seven of them first or last
+  flip-flops of scan chains behind clock gates), and four pins read up to
+  81.7 ps against the 80 ps signal transition limit at SS (none at TT or
+  FF). Routing, deck DRC, LVS, static IR drop (1.10%), setup (+16.6 ps at
+  SS with aging) and hold (+6.7 ps) at every corner in both modes passed.
+  Of the project's checks, clock layers (404 of 412 upper clock nets) and
+  clock transition at every tree pin (79.7 ps) failed, and the views
+  stopped at the old check of the top constraints' reference registers.
+- r08 is the best routed database. Its views were written by the run; the
+  checks that the run did not reach (pin order, timing models, GDS) and the
+  corrected reference-register check (commit 2955dc4) passed on them when
+  run by hand afterwards. `doc/integration.rst` still gives the r06
+  figures and was not renewed from r08.
+- After r08 the tree stage moves the first and last flip-flop of every scan
+  chain to one near the mean clock arrival and keeps clock gates off full
+  tree nets (commits 72c199c, 5cac996, 9d37241). On the r08 placement this
+  took the core_clk registers at the chain ends from up to 86 ps to within
+  20 ps of the mean, and the worst tree pin from 54.6 to 41.4 ps at the
+  tree stage (`runs/r08_clock_tree.rst`). The flow as committed has been
+  run to the tree stage, not end to end.
 
 ### RTL freeze and outline
 
@@ -58,39 +57,37 @@ um. The locked limits hold the die area as a goal (`die_area_um2` at most
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`). The r06
-figures come from the sign-off run recorded in `runs/signoff.csv` and the
-project's checks on the same routed database, built by the flow at commit
-63af409. Variant vt7 is the r06 block after the threshold swap of
-`route_vt_eco.tcl` (commit e49c3c4) and the finishing stages, signed off
-with `signoff run -D variant=vt7` (SIGNOFF OPEN, 27 checks passed; not
-recorded in `runs/signoff.csv`); its setup, hold, skew and IR figures
-equal r06's. Run r07 is the release run from an empty build folder at
-e49c3c4 (`runs/r07_release.rst`, its record in `runs/signoff_r07.csv`).
+Each figure names the run that produced it (records in `runs/`). Run r08
+is the release run from an empty build folder at 94b873f
+(`runs/r08_release.rst`, its sign-off record in `runs/signoff_r08.csv`,
+the project's checks in the same run). The r06 figures come from the
+sign-off run recorded in `runs/signoff.csv` and the project's checks on
+that database (commit 63af409); r07 is the previous release run
+(`runs/r07_release.rst`, `runs/signoff_r07.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 Mpps | 1000 Mpps | r06 sign-off bench |
-| Latency | 9 cycles, fixed | 9 cycles | r06 sign-off bench |
-| Setup slack at SS, 1.0 ns, with aging | >= 0 | +2.6 ps; -7.2 ps in r07 | r06 and vt7 sign-off, r06 own check; r07 sign-off (fails) |
-| Setup slack at SS without aging | reported beside it | +31.7 ps | r06 own check |
-| Hold slack, all corners | >= 0 | +7.7 ps at FF | r06 sign-off |
-| Clock transition, sign-off | 50 ps | 62.1 ps at TT at one ring_clk register; within 50 ps on the r07 tree | r06 and vt7 sign-off (open), r07 sign-off |
-| Clock transition, every tree pin | 50 ps | 74.0 ps at SS, 19 pins over, at ring_clk leaf buffers; 70.9 ps, 10 over, at core_clk leaf buffers in r07 | r06 and r07 own checks (fail) |
-| Clock skew, port registers | 50 ps | 44.9 ps at SS (core_clk latency 339 ps, skew 127 ps); 86.9 ps in r07 | r06 and vt7 sign-off; r07 sign-off (fails) |
-| Signal transition | 80 ps | 91.2 ps at SS, 63 pins over (none at TT, 22 at FF); 146, 19 and 22 before the threshold swap | vt7 and r06 sign-off (open) |
-| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 6 of 456 nets within the allowance; 3 of 412 in r07 | r06 and r07 own checks (fail) |
-| Static IR drop | 2% per rail | 1.92% (13.4 mV) on VDD at a clock buffer on the south edge, 1.14% on VSS; 0.97% and 1.00% in r07 (macros estimated at 2.5 mW each) | r06 and r07 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation | r06 sign-off |
-| Power, workload at TT | reported | 79.4 mW, 42.6 mW of it in the macros (estimated) | r06 sign-off |
-| Cells | about 50,000 | 47,261 synthesized, 64,218 placed and routed | r06 sign-off, stage report |
-| SLVT share | at most 28% | 8.9% | r06 own check |
-| Starting utilization | 48% | 48.0% | CI floorplan rules |
-| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r06 sign-off |
-| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12; chain 6 one cycle early in the r07 simulation | r06 own checks; r07 own check (fails) |
-| Four-state reset | no unknown output after reset | passes | r06 own check |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI function run |
-| Coverage | 90% lines and branches | 100% and 100% | CI function run, r06 sign-off |
+| Throughput | 1000 Mpps | 1000 Mpps | r08 sign-off bench |
+| Latency | 9 cycles, fixed | 9 cycles | r08 sign-off bench |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +16.6 ps (-7.2 ps in r07) | r08 sign-off and own check |
+| Setup slack at SS without aging | reported beside it | +50.7 ps | r08 own check |
+| Hold slack, all corners | >= 0 | +6.7 ps at FF | r08 sign-off |
+| Clock transition, sign-off | 50 ps | 31.1 ps | r08 sign-off |
+| Clock transition, every tree pin | 50 ps | 79.7 ps at SS, 16 pins over, at a core_clk leaf buffer input and mask clock gates | r08 own check (fails) |
+| Clock skew, port registers | 50 ps | 83.8 ps at SS, 9 of 1,270 over (core_clk latency 318 ps, skew 129 ps) | r08 sign-off (fails) |
+| Signal transition | 80 ps | 81.7 ps at SS, 4 pins over, none at TT and FF (2,430 at SS in r07) | r08 sign-off (fails) |
+| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 8 of 412 nets within the allowance | r08 own check (fails) |
+| Static IR drop | 2% per rail | 1.10% (7.7 mV) on VSS, 1.03% (7.2 mV) on VDD (macros estimated at 2.5 mW each) | r08 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation | r08 sign-off |
+| Power, workload at TT | reported | 78.4 mW, 42.6 mW of it in the macros (estimated) | r08 sign-off |
+| Cells | about 50,000 | 47,261 synthesized, 63,107 placed and routed | r08 sign-off |
+| SLVT share | at most 28% | 9.2% | r08 own check |
+| Starting utilization | 48% | 48.0% | r08 floorplan rules |
+| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r08 sign-off |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r08 own checks |
+| Four-state reset | no unknown output after reset | passes | r08 own check |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI function run, r08 sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | CI function run, r08 sign-off |
 
 ## Closed and open
 
@@ -99,37 +96,37 @@ self-checking testbench with all review cases; full-size RTL, frozen;
 constraints by mode; floorplan, pin order, power grid, scan chains,
 placement, clock trees, global routing without overflow, detailed routing
 to zero markers, filler and GDS; routing, deck DRC, LVS trace and static IR
-drop in sign-off; setup and hold at every corner in both modes, port-register
-skew, equivalence of the routed netlist, gate-level simulation, crossings,
-power and the outline goal; four-state reset and scan shift simulations
-with their bad inputs; the hand-off views with their checks
-(`doc/integration.rst`); hold repair at the fast corner's derates at the
-tree and global-route stages (2,932 hold buffers in r07 against 6,698 in
-r06); the release run from an empty build folder through every stage,
-sign-off, the project's checks and the views (r07).
+drop in sign-off; setup and hold at every corner in both modes with the
+aging derate, equivalence of the routed netlist, gate-level simulation,
+crossings, power and the outline goal; sign-off clock transition; SLVT
+share, floorplan rules, scan shift and four-state reset simulations with
+their bad inputs; the release run from an empty build folder through every
+stage, sign-off and the project's checks (r08).
 
 Open (rows of `signoff/pending`, each with its records):
 
-- Signal transition: 63 pins over 80 ps at SS and 22 at FF on vt7 (146,
-  19 and 22 on r06). Six attempts are recorded in
-  `runs/r06_transition.rst` and `runs/r07_transition.rst`: a repair on the
-  routed r05 block (stopped), a 20% repair margin at global route, an
-  incremental repair on the routed r06a block (router markers left), the
-  same with extracted parasitics on r06 (stopped at 3,251 markers), a
-  fan-out limit at global route (worse, taken out again) and the threshold
-  swap on the routed block, which is now a flow stage (`route_vt_eco.tcl`).
-- Clock transition: the r06 tree reads 62.1 ps at TT at one ring_clk
-  register. The r07 tree, with leaf and branch buffers put back at their
-  loads, meets sign-off's limit, but the project's check reads 70.9 ps at
-  core_clk leaf buffer inputs, and its port-register skew rose to 86.9 ps
-  (`runs/r07_clock_tree.rst`).
-- Clock layers: pin-access wire below M6 on 409 of 412 upper clock nets in
-  r07 (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`); two
-  attempts reached a routed block, a third (placement padding) was stopped.
-- Scan shift: chain 6 of the r07 netlist shifts one cycle early in the
-  zero-delay simulation; not traced to its element (`runs/r07_release.rst`).
-- Views: the r07 views stopped at the top constraints' reference-register
-  check; the hand-off views are r06's.
+- Port-register skew: 83.8 ps at SS in r08. Seven of the nine registers
+  over 50 ps are first or last flip-flops of scan chains behind clock
+  gates; the tree stage now moves those ends to flip-flops near the mean
+  (after r08, routed in no run yet). Two PHV input registers read +53.3 ps.
+  Attempts: `runs/r07_clock_tree.rst`, `runs/r08_clock_tree.rst`.
+- Signal transition: 4 pins at 81.4 to 81.7 ps at SS in r08, none at TT
+  and FF. Seven attempts are recorded, the last the split of nets of more
+  than 24 loads before global routing (`runs/r08_transition.rst`), which
+  with the threshold swap took the count from 2,430 (r07) to 4.
+- Clock layers: pin-access wire below M6 on 404 of 412 upper clock nets in
+  r08 (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`); two
+  attempts reached a routed block.
+- Clock transition at every tree pin: 79.7 ps in r08, at a core_clk leaf
+  buffer input and at mask clock gates hung on one delay-buffer net, which
+  the tree stage now prevents (41.4 ps at the tree stage, not yet routed).
+- Views: the r08 run stopped at the old reference-register check of the
+  top constraints, whose ring_clk registers arrive in three groups with
+  none within 5 ps of the mean. The check now compares the top's
+  reference with the one that the block's constraints take at each corner
+  (2955dc4), and passes on the r08 views. The views and
+  `doc/integration.rst` have not been written again from one run at the
+  current commit.
 
 ## Building and testing
 
