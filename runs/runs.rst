@@ -49,4 +49,5 @@ r08    94b873f    sign-off   +16.6    0     +6.7   \-        0     63,107   8,73
 c7     72c199c    clock tree +1.6     0     +2.1   \-        \-    59,325   8,385    r08 placement, chain ends
 c8     72c199c    clock tree +0.3     0     +2.1   \-        \-    59,322   8,385    chain end window 100
 c9     5cac996    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    gate fan-out cap
+c10    9d37241    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    chain starts as well
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
