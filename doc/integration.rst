@@ -27,7 +27,11 @@ block, which leaves footprints and wires as they are. Its sign-off run
 read the same setup, hold, skew and IR figures as r06 and fewer signal
 transition misses; the views and the figures of these notes were not
 written again from it. The release run r07 (runs/r07_release.rst) failed
-sign-off and is not used here.
+sign-off and is not used here. The later release run r08
+(runs/r08_release.rst) is the best routed database since: it failed
+sign-off only on port-register skew and on four signal pins at SS, and
+its views passed their checks when run by hand. These notes were not yet
+rewritten from r08, so their figures remain those of r06.
 
 The block is not signed off. The sign-off verdict of run r06 is OPEN, not
 PASS, because its failures are held on the pending list
