@@ -21,7 +21,7 @@ Figures measured on a layout name the run that made them. They come from
 run r06, the final run of the closure, except for the test-top figures of
 section 4, which r06 did not measure again and which keep run r05. Figures
 without a run are targets of the specifications and hold for every run.
-The best routed database is now variant vt7, the r06 block with 159
+Before r08 the best routed database was variant vt7, the r06 block with 159
 drivers taken to their SLVT twins by the threshold swap of the routed
 block, which leaves footprints and wires as they are. Its sign-off run
 read the same setup, hold, skew and IR figures as r06 and fewer signal
