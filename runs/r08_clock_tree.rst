@@ -144,5 +144,16 @@ tree's fan-out of ``CTS_MAX_FANOUT`` (10) loads. On the same placement
 (variant c9) 23 gates were hung higher instead of 28, the worst tree pin
 read 41.4 ps, and the tree stage inserted 4,435 hold buffers (4,450 in
 c7). Setup at SS with aging read +0.3 ps and hold at FF +2.9 ps at that
-stage. c9 is being taken through routing as a variant; its result is
-recorded below if it finished in this session.
+stage.
+
+Variant c9 was then taken through the flow's later stages on six threads
+(global route without overflow, 415 hold buffers; detailed route to zero
+markers; threshold swap from 56 to 4 pins over 80 ps in the flow's
+extraction; setup +5.8 ps at SS in the final report). The project's clock
+transition check on its final database and extraction read 74.1 ps at
+``clkbuf_leaf_30_core_clk_regs/A`` and 53.4 ps at
+``clkbuf_2_1__f_core_clk/A``, two pins over 50 ps, against 16 in r08; the
+mask gates read 48.4 ps at most (66.3 ps in r08). The leaf buffer input
+at 74.1 ps hangs on a branch net that the driver sizing had already taken
+to its largest buffer, and is not yet traced. Sign-off was not run on c9,
+and c9 has no scan chain starts moved.

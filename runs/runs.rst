@@ -50,4 +50,5 @@ c7     72c199c    clock tree +1.6     0     +2.1   \-        \-    59,325   8,38
 c8     72c199c    clock tree +0.3     0     +2.1   \-        \-    59,322   8,385    chain end window 100
 c9     5cac996    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    gate fan-out cap
 c10    9d37241    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    chain starts as well
+c9     5cac996    det. route \-       \-    \-     \-        0     \-       \-       2 tree pins over 50 ps
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

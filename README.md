@@ -119,7 +119,9 @@ Open (rows of `signoff/pending`, each with its records):
   attempts reached a routed block.
 - Clock transition at every tree pin: 79.7 ps in r08, at a core_clk leaf
   buffer input and at mask clock gates hung on one delay-buffer net, which
-  the tree stage now prevents (41.4 ps at the tree stage, not yet routed).
+  the tree stage now prevents. Routed as variant c9 (commit 5cac996), the
+  flow's extraction read 74.1 ps at the same leaf buffer input and two
+  pins over 50 ps, against 16 in r08.
 - Views: the r08 run stopped at the old reference-register check of the
   top constraints, whose ring_clk registers arrive in three groups with
   none within 5 ps of the mean. The check now compares the top's
