@@ -155,5 +155,7 @@ transition check on its final database and extraction read 74.1 ps at
 ``clkbuf_2_1__f_core_clk/A``, two pins over 50 ps, against 16 in r08; the
 mask gates read 48.4 ps at most (66.3 ps in r08). The leaf buffer input
 at 74.1 ps hangs on a branch net that the driver sizing had already taken
-to its largest buffer, and is not yet traced. Sign-off was not run on c9,
-and c9 has no scan chain starts moved.
+to its largest buffer, and is not yet traced. Of sign-off, only the
+electrical check ran on c9 (``signoff run -D variant=c9 --only
+electrical``): 7 pins over 80 ps at SS (worst 90.6 ps at
+``place21320/A``), none at TT and FF. c9 has no scan chain starts moved.

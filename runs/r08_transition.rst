@@ -49,3 +49,13 @@ block stays as it was. On the r07 tree database the step split 295 nets
 with 814 buffers (9,787 loads, at most 16 a buffer) and left the setup WNS
 of the placement estimate unchanged. The same figures came out in the
 global-route stage of variant c5 and of the release run r08.
+
+In the release run r08 the step split 295 nets with 814 buffers before
+routing, the flow's extraction read 83 pins over 80 ps before the
+threshold swap and 3 after it, and sign-off read 4 pins over 80 ps at SS
+(worst 81.7 ps at ``wire31425/A``, a clock-net repair buffer's input) and
+none at TT and FF, against 2,430, 360 and 126 in r07. Variant c9, the same
+placement with a different tree, read 7 at SS in sign-off's electrical
+check (worst 90.6 ps at ``place21320/A``), so the pins left over 80 ps
+move with the tree and the routing, and the limit is not yet met with
+margin.
