@@ -23,6 +23,9 @@ export CTS_GATE_REACH      = 60
 export CTS_SLEW_TARGET     = 35
 export CTS_SCAN_END_WINDOW = 100
 export CTS_SCAN_END_OFFSET = 20
+export CTS_OUTLIER_LOADS      = 4
+export CTS_OUTLIER_REACH      = 20
+export CTS_OUTLIER_LEAF_LOADS = 20
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_post.tcl
 

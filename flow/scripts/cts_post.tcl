@@ -247,6 +247,129 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
 utl::report [format "cts_post: %d tree buffers put back at their loads, %.0f um in all" [llength $moved_tree] $moved_total]
 
 # ----------------------------------------------------------------------------
+# Outlying leaves
+# ----------------------------------------------------------------------------
+
+# The builder's clustering can give a few registers far from the rest of a
+# branch a leaf of their own on that branch. In run r08 two PHV input
+# registers (u_input.s1_phv[460] and [466]) had such a leaf, 56 um from its
+# branch buffer, and the net repair below put two repeaters on the branch:
+# they were clocked 53.3 ps after the mean at SS, over the 50 ps
+# port-register limit. A leaf of at most CTS_OUTLIER_LOADS registers that
+# stands more than CTS_MAX_WIRE_LENGTH um from its branch buffer gives its
+# registers to the nearest other leaf of the same clock root (the same
+# port buffer or clock gate above) within CTS_OUTLIER_REACH um, if that one
+# stays within CTS_OUTLIER_LEAF_LOADS loads, and is removed.
+
+# First clock gate output or port net above a tree net
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match *_port_buffer [$inst getName]]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+
+# Leaf buffers: tree buffers whose loads are all register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      set registers {}
+      break
+    }
+  }
+  if {[llength $registers]} {
+    lappend leaves [list $inst $net [tree_root [[$inst findITerm A] getNet]] $registers [$inst getName]]
+  }
+}
+
+set outliers 0
+set outlier_registers 0
+set removed [dict create]
+foreach leaf $leaves {
+  lassign $leaf inst net root registers
+  if {[llength $registers] > $::env(CTS_OUTLIER_LOADS)} {
+    continue
+  }
+  set branch [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL"} {
+    continue
+  }
+  lassign [$branch getAvgXY] found bx by
+  lassign [[$inst findITerm A] getAvgXY] found lx ly
+  if {abs($bx - $lx) + abs($by - $ly) <= $::env(CTS_MAX_WIRE_LENGTH) * $dbu} {
+    continue
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $registers]}]
+  set cy [expr {$sy / [llength $registers]}]
+  set best ""
+  foreach other $leaves {
+    lassign $other other_inst other_net other_root other_registers other_name
+    if {$other_inst eq $inst || $other_root ne $root || [dict exists $removed $other_name] ||
+        [llength [$other_net getITerms]] - 1 + [llength $registers] > $::env(CTS_OUTLIER_LEAF_LOADS)} {
+      continue
+    }
+    lassign [[$other_inst findITerm Y] getAvgXY] found ox oy
+    set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+    if {$distance <= $::env(CTS_OUTLIER_REACH) * $dbu && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $other_net]
+    }
+  }
+  if {$best eq ""} {
+    utl::report "cts_post: outlying leaf [$inst getName] kept, no leaf of its root within reach"
+    continue
+  }
+  set target [lindex $best 1]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  utl::report [format "cts_post: %d registers of outlying leaf %s (%.0f um from its branch buffer) moved to %s" \
+    [llength $registers] [$inst getName] [expr {(abs($bx - $lx) + abs($by - $ly)) / double($dbu)}] [$target getName]]
+  dict set removed [$inst getName] 1
+  set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr outliers
+  incr outlier_registers [llength $registers]
+}
+utl::report "cts_post: $outliers outlying leaves removed, $outlier_registers registers moved"
+
+# ----------------------------------------------------------------------------
 # Memory clock buffers
 # ----------------------------------------------------------------------------
 
