@@ -79,6 +79,13 @@ The two registers are now 7 um from their leaf buffer, which drives 12
 registers. The rest of the tree stage report is that of c10: worst tree
 pin 41.4 ps at SS, setup +0.3 ps and hold +2.9 ps in the flow's view.
 
+Sign-off's clock check alone on the routed variant c9 (5cac996, chain
+ends moved, chain starts not yet) read port-register skew of 83.8 ps at SS
+(4 of 1,270 over) and 60.0 ps at TT (1 over), worst at
+``u_bank.g_macro[7].raw[58]``, the first flip-flop of chain 10, which the
+chain-start step of 9d37241 replaces (c11: ``u_version.active_version[47]``
+at -6 ps from the mean at the tree stage).
+
 Upper clock wire off M6 and M7
 ==============================
 

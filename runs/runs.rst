@@ -51,4 +51,6 @@ c8     72c199c    clock tree +0.3     0     +2.1   \-        \-    59,322   8,38
 c9     5cac996    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    gate fan-out cap
 c10    9d37241    clock tree +0.3     0     +2.9   \-        \-    59,308   8,383    chain starts as well
 c9     5cac996    det. route \-       \-    \-     \-        0     \-       \-       2 tree pins over 50 ps
+c9     5cac996    sign-off   \-       \-    \-     \-        \-    \-       \-       clocks only, port skew 83.8
+c11    44d4352    clock tree +0.3     0     +2.9   \-        \-    59,303   8,382    outlying leaf moved
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
