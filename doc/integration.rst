@@ -12,38 +12,46 @@ PCU Integration Notes
 The switch top holds 48 copies of the program-context unit (``pcu``), one in
 each of the twelve match-action stages of its four pipes. Each copy is a hard
 block of 202.986 x 101.250 um on ASAP7, built flat with OpenROAD-flow-scripts,
-and sits directly above the match engine of its stage. This document gives
-the top what it needs to place, connect and sign off the copies. Port
-behaviour is defined in the PCU Interface Specification and the
-implementation in the PCU Design Specification.
+and sits directly above the match engine of its stage. Port behaviour is
+defined in the PCU Interface Specification and the implementation in the PCU
+Design Specification.
 
-Figures measured on a layout name the run that made them. They come from
-run r06, the final run of the closure, except for the test-top figures of
-section 4, which r06 did not measure again and which keep run r05. Figures
-without a run are targets of the specifications and hold for every run.
-Before r08 the best routed database was variant vt7, the r06 block with 159
-drivers taken to their SLVT twins by the threshold swap of the routed
-block, which leaves footprints and wires as they are. Its sign-off run
-read the same setup, hold, skew and IR figures as r06 and fewer signal
-transition misses; the views and the figures of these notes were not
-written again from it. The release run r07 (runs/r07_release.rst) failed
-sign-off and is not used here. The later release run r08
-(runs/r08_release.rst) is the best routed database since: it failed
-sign-off only on port-register skew and on four signal pins at SS, and
-its views passed their checks when run by hand. These notes were not yet
-rewritten from r08, so their figures remain those of r06.
+Figures measured on a layout come from the release run r08, which built the
+block from an empty build folder at commit 94b873f, and are marked (run r08).
+The test-top figures of section 4 were measured in run r05 only and were not
+measured again in r08. Figures without a run are targets of the
+specifications and hold for every run.
 
-The block is not signed off. The sign-off verdict of run r06 is OPEN, not
-PASS, because its failures are held on the pending list
-(``signoff/pending``) and not fixed. Routing, DRC, LVS and the IR drop
-pass. The DRC deck ran on 47 of the die's 231 windows, and LVS traced the
-metal to the cell pins without extracting devices, since the kit has no
-LVS deck. Still open are 146 signal pins over the 80 ps transition limit
-at SS (worst 96.5 ps), 19 at TT and 22 at FF (63, none and 22 on vt7),
-and a clock transition of 62.1 ps at TT at one ``ring_clk`` register
-against 50 ps. The project's own
-checks fail on the same ``ring_clk`` branch (74.0 ps at SS at its leaf
-buffer inputs) and on upper clock nets with wire off M6 and M7.
+The block is not signed off. The sign-off verdict of run r08 is SIGNOFF
+FAIL. Port-register skew on ``core_clk`` reads 83.8 ps at SS against 50 ps,
+and four signal pins read up to 81.7 ps at SS against the 80 ps transition
+limit. The project's own checks of clock layers and of clock transition at
+every tree pin fail as well. Run r08 is the best routed database so far. Its
+results are listed below (run r08).
+
+================================ ======== =============== ============================== ======
+Check                            Run by   Limit           Result                         Status
+================================ ======== =============== ============================== ======
+Setup, SS with aging             sign-off 0 ps            +16.6 ps, an estimate          pass
+Hold, all corners                sign-off 0 ps            +6.7 ps at FF                  pass
+Port-register skew, ``core_clk`` sign-off 50 ps           83.8 ps at SS (9 of 1,270      fail
+                                                          over), 61.3 ps at TT (4 over),
+                                                          48.8 ps at FF
+Signal transition                sign-off 80 ps           81.7 ps at SS (4 pins over),   fail
+                                                          75.7 ps at TT, 75.4 ps at FF
+Clock transition, register pins  sign-off 50 ps           31.1 ps at TT                  pass
+Clock transition, every tree pin project  50 ps           79.7 ps at SS (16 pins over)   fail
+Clock layers                     project  M6 and M7 above 404 of 412 upper clock nets    fail
+                                          the leaves      with wire off M6 and M7
+Static IR drop                   sign-off 2% per rail     1.10% (7.7 mV), an estimate    pass
+Routing, DRC, LVS                sign-off clean           0 router markers, no deck      pass
+                                                          violation, no short or open
+================================ ======== =============== ============================== ======
+
+The worst setup path ends at a memory input, and the setup figure therefore
+rests on the memory's typical-only timing view. The DRC deck ran on 47 of the
+die's 231 windows, and LVS traced the metal to the cell pins without
+extracting devices, since the kit has no LVS deck.
 
 2 Placement
 ===========
@@ -58,8 +66,8 @@ and 0.016 um on M3, M5 and M7 with pitches of 0.036, 0.048 and 0.064 um. A
 copy placed at a multiple of 0.576 um from the top's track origin keeps every
 pin on the top's tracks, provided the top's tracks start as the block's do.
 
-The abstract (``pcu.lef``) obstructs M1 to M7 from x = 3.941 to 198.713 um
-over the full height (run r06), so the top routes no signal across a copy.
+The abstract (``pcu.lef``) obstructs M1 to M7 from x = 3.949 to 198.713 um
+over the full height (run r08), and the top routes no signal across a copy.
 The strips of 3.9 um at the west edge and 4.3 um at the east edge are free
 on every layer. M8 and M9 carry only the block's supply straps, which the
 abstract gives as pins, and are otherwise free for the top.
@@ -67,15 +75,18 @@ abstract gives as pins, and are otherwise free for the top.
 3 Pins
 ======
 
+The abstract holds 1,389 signal pins, 1,188 on the south edge and 201 on the
+north edge (run r08).
+
 3.1 South edge
 --------------
 
-The south edge holds the 1,188 pins of the match engine interface, spread
-evenly over the core width at 0.164 um on average. They alternate between
-M5 and M3, starting with M5 at the west end. An M5 pin is 0.024 um wide and
+The south edge holds the pins of the match engine interface, spread evenly
+over the core width at 0.164 um on average. They alternate between M5 and
+M3, starting with M5 at the west end. An M5 pin is 0.024 um wide and
 0.168 um deep, an M3 pin 0.018 um wide and 0.074 um deep. The buses are
 listed below from west to east, with bit 0 of each bus to the west (run
-r06).
+r08).
 
 ================= ====== ============ ================== ========
 Port              Width  Positions    x, um              Layers
@@ -83,27 +94,29 @@ Port              Width  Positions    x, um              Layers
 ``phv_data``      768    0 to 767     4.380 to 129.861   M5, M3
 ``phv_valid``     1      768          130.044            M5
 ``phv_ready``     1      769          130.221            M3
-``phv_program``   6      770 to 775   130.380 to 131.193 M3, M5
-``out_key_a``     128    776 to 903   131.340 to 152.109 M3, M5
-``out_key_b``     128    904 to 1031  152.268 to 173.061 M3, M5
-``out_addr_a``    20     1032 to 1051 173.244 to 176.337 M3, M5
-``out_addr_b``    20     1052 to 1071 176.508 to 179.613 M3, M5
-``out_microcode`` 114    1072 to 1185 179.772 to 198.261 M3, M5
+``phv_program``   6      770 to 775   130.380 to 131.193 M5, M3
+``out_key_a``     128    776 to 903   131.340 to 152.109 M5, M3
+``out_key_b``     128    904 to 1031  152.268 to 173.061 M5, M3
+``out_addr_a``    20     1032 to 1051 173.244 to 176.337 M5, M3
+``out_addr_b``    20     1052 to 1071 176.508 to 179.613 M5, M3
+``out_microcode`` 114    1072 to 1185 179.772 to 198.261 M5, M3
 ``out_valid``     1      1186         198.444            M5
 ``out_ecc_error`` 1      1187         198.585            M3
 ================= ====== ============ ================== ========
 
 ``pcu_pins.csv`` gives every pin with its edge, position, bus, bit, layer
 and centre. It is written from the routed database and checked against the
-order stated in the PCU Design Specification, section 7.3, so a layout that
-breaks that order stops ``make views``.
+order stated in the PCU Design Specification, section 7.3, and a layout that
+breaks that order stops ``make views``. The r08 run stopped before this
+check. Run by hand on the r08 views afterwards, it passed on all 1,188 south
+pins.
 
 3.2 North edge
 --------------
 
 The north edge holds the ring, clock, reset and scan pins, all on M5 except
 the two clocks on M7. The groups are listed below from west to east (run
-r06).
+r08).
 
 =========================================== ================== ======
 Pins                                        x, um              Layer
@@ -125,42 +138,60 @@ copy to copy along the north side of each stage.
 
 ``core_clk`` (1.0 GHz) and ``ring_clk`` (200 MHz) are asynchronous in
 functional mode. Each enters on M7 at the centre of the north edge and
-drives a tree of its own inside the block. The latency from the clock pin
-to the registers, with the sign-off derates and no port driver, is given
-below in ps. Latency is taken midway between early and late, and the skew is
-the spread between the earliest and the latest register (run r06).
+drives a tree of its own inside the block. The latency from the clock pin to
+the register clock pins, with the sign-off derates of the corner and no port
+driver, is given below in ps. Latency is taken midway between early and late,
+and the skew is the spread between the earliest and the latest clock pin (run
+r08).
 
-====== ========= ===== ===== ===== =====
-Corner Clock     Min   Mean  Max   Skew
-====== ========= ===== ===== ===== =====
-SS     core_clk  279   328   406   127
-SS     ring_clk  115   135   153   38
-TT     core_clk  206   243   304   97
-TT     ring_clk  87    102   115   28
-FF     core_clk  168   199   251   83
-FF     ring_clk  70    85    99    29
-====== ========= ===== ===== ===== =====
+====== ========= ========== ===== ===== ===== =====
+Corner Clock     Clock pins Min   Mean  Max   Skew
+====== ========= ========== ===== ===== ===== =====
+SS     core_clk  7,523      262   307   391   129
+SS     ring_clk  424        113   160   183   70
+TT     core_clk  7,523      194   228   289   96
+TT     ring_clk  424        83    117   134   51
+FF     core_clk  7,523      158   186   235   78
+FF     ring_clk  424        67    95    109   41
+====== ========= ========== ===== ===== ===== =====
 
-The registers that the ports reach lie closer together. The 1,270 of
-core_clk lie at most 44.9 ps from their own mean at SS, 31.6 ps at TT and
-26.6 ps at FF, within the 50 ps that sign-off allows, and the 172 of
-ring_clk lie within 14.1 ps of theirs (run r06).
+The ``ring_clk`` pins include the six lockup latches of section 8, which set
+its latest arrival at SS (``scan_lockup_4``). Its flip-flops arrive in three
+groups, and none of them lies within 5 ps of the mean at SS (run r08).
+
+The registers that the ports reach are held to 50 ps from their clock's mean
+at SS, the sign-off limit for ``core_clk`` (PCU Design Specification, section
+9.2). In run r08 the 1,270 port registers of ``core_clk`` lie up to 83.8 ps
+from the mean at SS, with 9 over the limit, up to 61.3 ps at TT, with 4 over,
+and up to 48.8 ps at FF. The worst is
+``u_agent.u_executor.u_masks.g_program[0].bits[0]``, the last flip-flop of
+scan chain 11. The nine registers over the limit at SS are five scan-out
+registers, the first flip-flops of two chains, and the PHV input registers
+``u_input.s1_phv[460]`` and ``[466]`` at +53.3 ps. The 172 port registers of
+``ring_clk`` lie within 18.3 ps of their mean at SS, 14.4 ps at TT and 13.4 ps
+at FF, against a sign-off limit of 250 ps (run r08). Sign-off takes these
+arrivals with a ``BUFx4_ASAP7_75t_R`` driving the clock port, which puts them
+about 5 ps (FF) to 11 ps (SS) later than the latencies of the table above.
 
 The timing models carry this latency as clock tree arcs and count it into
 their clock-to-output and setup arcs. OpenSTA takes it out again while a
-clock is ideal, so the top times the copies correctly only with propagated
+clock is ideal, and the top times the copies correctly only with propagated
 clocks. With the TT model in a test top, ``out_valid`` came 323 ps after the
 clock edge with a propagated clock, 24 ps with an ideal one, and 266 ps with
-an ideal one and the mean latency set on the block's clock pin (run r05, not
-measured again in run r06).
+an ideal one and the mean latency set on the block's clock pin. These three
+figures come from run r05, and run r08 did not measure them again. The r08
+TT model gives ``out_valid`` 333.7 ps after the clock edge at the block's
+pin with 5 fF of load (run r08).
 
 In shift mode the tester drives both clock pins at 100 MHz, in phase. Six of
 the twelve scan chains start in the ring domain and pass to the core domain
-through a lockup latch (``scan_lockup_N``, a ``DLLx1`` or ``DLLx2`` cell).
-The latch is clocked by the ring clock and open while it is low, so the
-shifted bit crosses on the falling edge and is taken by the next rising edge
-of the core clock. This holds only while the two clocks reach the block in
-phase.
+through a lockup latch (``scan_lockup_4`` to ``scan_lockup_9``, ``DLLx1`` or
+``DLLx2`` cells). The latch is clocked by the ring clock and open while it is
+low. The shifted bit crosses on the falling edge and is taken by the next
+rising edge of the core clock. This holds only while the two clocks reach
+the block in phase. Shift mode met setup and hold at all three corners, with a
+worst setup slack of +476 ps at SS and a worst hold slack of +6.7 ps at FF
+(run r08).
 
 5 Resets
 ========
@@ -169,15 +200,15 @@ phase.
 low. Each is synchronized in both domains, as listed below, and acts
 synchronously after its synchronizer.
 
-================ ============ ========= =========================================
-Reset            Domain       Stages    Effect
-================ ============ ========= =========================================
-``core_rst_n``   core_clk     3         core reset from the 4th edge after the pin
-                                        falls (5th if the first stage resolves late)
-``core_rst_n``   ring_clk     2         core domain seen in reset by the ring node
-``ring_rst_n``   ring_clk     2         ring reset
-``ring_rst_n``   core_clk     3         ring domain seen in reset by the core
-================ ============ ========= =========================================
+============== ======== ====== ============================ ============================================
+Reset          Domain   Stages Synchronizer                 Effect
+============== ======== ====== ============================ ============================================
+``core_rst_n`` core_clk 3      ``u_reset.u_core_sync``      core reset from the 4th edge after the pin
+                                                            falls (5th if the first stage resolves late)
+``core_rst_n`` ring_clk 2      ``u_reset.u_ring_core_sync`` core domain seen in reset by the ring node
+``ring_rst_n`` ring_clk 2      ``u_reset.u_ring_sync``      ring reset
+``ring_rst_n`` core_clk 3      ``u_reset.u_core_ring_sync`` ring domain seen in reset by the core
+============== ======== ====== ============================ ============================================
 
 The top must keep the rules below.
 
@@ -195,8 +226,8 @@ The top must keep the rules below.
   ``core_rst_n`` rises. After a core reset alone it rises by the 6th edge.
 
 The reset paths are bounded to 1.0 ns from the pin to the first
-synchronizer stage and carry no hold check, so the top's reset nets need no
-balancing against the clocks.
+synchronizer stage and carry no hold check. The top's reset nets therefore
+need no balancing against the clocks.
 
 6 Port Budgets
 ==============
@@ -204,31 +235,31 @@ balancing against the clocks.
 6.1 Functional mode
 -------------------
 
-Port delays count from the mean clock arrival at the block's registers, as
-given in section 4. The budgets are listed below.
+Port delays count from the clock's arrival at a reference register whose
+latency lies near the clock's mean (section 6.2). The budgets are listed
+below.
 
-=================================== ========= ============ ============
-Ports                               Clock     Input, ps    Output, ps
-=================================== ========= ============ ============
-``phv_data``, ``phv_program``,      core_clk  0 to 400     \-
-``phv_valid``
-``phv_ready``, ``out_*``            core_clk  \-           0 to 450
-``scan_in``, ``scan_enable``,       core_clk  0 to 400     0 to 400
-``scan_out``
-``ring_in_valid``, ``ring_in_data`` ring_clk  0 to 2500    \-
-``ring_out_valid``,                 ring_clk  \-           0 to 2500
-``ring_out_data``
-=================================== ========= ============ ============
+============================================= ======== ========= ==========
+Ports                                         Clock    Input, ps Output, ps
+============================================= ======== ========= ==========
+``phv_data``, ``phv_program``, ``phv_valid``  core_clk 0 to 400  \-
+``phv_ready``, ``out_*``                      core_clk \-        0 to 450
+``scan_in``, ``scan_enable``, ``scan_out``    core_clk 0 to 400  0 to 400
+``ring_in_valid``, ``ring_in_data``           ring_clk 0 to 2500 \-
+``ring_out_valid``, ``ring_out_data``         ring_clk \-        0 to 2500
+============================================= ======== ========= ==========
 
 An input budget is the latest arrival after the clock edge, and an output
-budget is the time left to the top before the next edge. The block was
-signed off with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
-every output. Transitions at the pins must stay within 80 ps on signals and
-50 ps on the clocks.
+budget is the time left to the top before the next edge. The block's
+sign-off timing drives every input with a ``BUFx4_ASAP7_75t_R`` and loads
+every output with 5 fF. Transitions at the pins must stay within 80 ps on
+signals and 50 ps on the clocks.
 
-Measured from the clock edge at the block's own clock pin, the PHV and the
-program ID must therefore arrive within 728 ps at SS, 643 ps at TT and
-599 ps at FF (run r06), and ``ring_in_*`` within 2,635, 2,602 and 2,585 ps.
+Measured from the clock edge at the block's clock pin, the PHV and the
+program ID must therefore arrive within 707 ps at SS, 627 ps at TT and
+586 ps at FF, and ``ring_in_*`` within 2,652, 2,611 and 2,590 ps (run r08).
+These figures add the input budget to the latency of the reference register
+at each corner.
 
 6.2 Constraints for the top
 ---------------------------
@@ -240,25 +271,41 @@ the flow's functional constraints as OpenSTA reads them at SS on the routed
 block (``write_sdc``), keeps the clocks, case analysis, port delays and
 exceptions, and writes each exception with its reason. ``make views`` reads
 the file back alone and requires the same commands as the flow's at SS, and
-at TT and FF apart from the reference registers.
+at TT and FF apart from the reference registers. The top's reference
+register must arrive within 5 ps of the one that the block's constraints
+take at each corner.
 
 The port delays keep their ``-reference_pin``, the register whose latency
-lies nearest the clock's mean at SS (``u_input.s1_phv[749]$_DFF_P_`` for
-core_clk, ``u_agent.u_node.arrival[40]$_DFF_P_`` for ring_clk). At TT and FF
-these lie within 2.6 ps of the mean (run r06). Derates, port loads and
-transition limits are left out, since the top sets its own.
+lies nearest the clock's mean at SS. The reference registers of run r08 and
+their offsets from the clock's mean are listed below, in ps.
+
+======== ==================================================== ==== ==== ====
+Clock    Reference register                                   SS   TT   FF
+======== ==================================================== ==== ==== ====
+core_clk ``u_agent.u_executor.u_masks.g_program[52].bits[5]`` 0.0  -0.4 -0.5
+ring_clk ``u_agent.u_node.held_word[41]``                     -7.9 -6.0 -4.9
+======== ==================================================== ==== ==== ====
+
+The r08 run stopped at an earlier form of this check, which held the
+reference within 5 ps of the clock's mean at SS and failed on ``ring_clk``.
+The current check passed when run by hand on the r08 views afterwards, with a
+largest difference of 0.5 ps (``core_clk`` at FF) between the top's reference
+and the block's. Derates, port loads and transition limits are left out of
+the file, since the top sets its own.
 
 The exceptions are the ones listed below, each with the reason it carries in
 the file.
 
-===================================== ==================================================
-Exception                             Reason
-===================================== ==================================================
-1.0 ns max delay, core_clk to         crossings end on synchronizers or on data held
-ring_clk and back, no hold check      until its toggle has crossed
-1.0 ns max delay from ``core_rst_n``  asynchronous resets, synchronized in each domain
-and ``ring_rst_n``, no hold check
-===================================== ==================================================
+==================================================== ================================================
+Exception                                            Reason
+==================================================== ================================================
+1.0 ns max delay, core_clk to ring_clk and back      crossings end on synchronizers or on data held
+                                                     until its toggle has crossed
+No hold check, core_clk to ring_clk and back         the same crossings, sampled only through a
+                                                     synchronizer or after one
+1.0 ns max delay from ``core_rst_n``, ``ring_rst_n`` asynchronous resets, synchronized in each domain
+No hold check from ``core_rst_n``, ``ring_rst_n``    the same resets
+==================================================== ================================================
 
 7 Timing Models
 ===============
@@ -266,98 +313,134 @@ and ``ring_rst_n``, no hold check
 Each model is written by ``write_timing_model`` in an OpenROAD session with
 one corner loaded, from the routed database and its SPEF. The functional
 constraints are read without port drivers, since the tool would count a
-driver into every arc. The four models are listed below.
+driver into every arc. The four models of run r08 are listed below.
 
-================= ====================== ================================ ============
-Model             Corner                 Cell delays                      Parasitics
-================= ====================== ================================ ============
-``pcu_SS_aged``   SS, 0.63 V, 100 C      nominal, aged by 4%              ``pcu.spef``
-``pcu_SS_fresh``  SS, 0.63 V, 100 C      nominal                          ``pcu.spef``
-``pcu_TT``        TT, 0.70 V, 25 C       nominal                          ``pcu.spef``
-``pcu_FF``        FF, 0.77 V, 0 C        nominal                          ``pcu.spef``
-================= ====================== ================================ ============
+================= ================== ================================= ============
+Model             Corner             Derates in the model              Parasitics
+================= ================== ================================= ============
+``pcu_SS_aged``   SS, 0.63 V, 100 C  aging only, delay tables x 1.04   ``pcu.spef``
+``pcu_SS_fresh``  SS, 0.63 V, 100 C  none                              ``pcu.spef``
+``pcu_TT``        TT, 0.70 V, 25 C   none                              ``pcu.spef``
+``pcu_FF``        FF, 0.77 V, 0 C    none                              ``pcu.spef``
+================= ================== ================================= ============
 
 ``write_timing_model`` sets the derates, port delays and port loads aside
-and leaves the clock uncertainty out, so every model is the nominal timing
-of its corner. The aged model is therefore read from copies of the SS cell
-and memory libraries whose delay tables are multiplied by 1.04, the aging
-part of the SS late derate (1.09 against 1.05, and 1.14 against 1.10 on the
-memories). The kit has a single extraction corner, so ``pcu.spef`` serves
+and leaves the clock uncertainty out. Each model is therefore the nominal
+timing of its corner. The aged model is read from copies of the SS cell and
+memory libraries whose delay tables are multiplied by 1.04, the aging part of
+the SS late derate (1.09 against 1.05, and 1.14 against 1.10 on the
+memories). The kit has a single extraction corner, and ``pcu.spef`` serves
 all four models. Each output has one clock-to-output arc, the late one.
 
-``make views`` compares each model with the block's own timing at the same
-corner on sample ports of each interface. Against the block's nominal
-timing, every setup and hold constraint of the models agrees within 0.1 ps,
-and the late delays come out 4 to 15 ps higher, because the model loads each
-output driver with a lumped capacitance (run r06). Against the block's
-sign-off timing, the models leave out the margins below, in ps, as the worst
-over the sample ports and both edges (run r06).
+``make views`` compares each model with the block's timing at the same
+corner on 16 sample ports of the four interfaces, for 128 figures in all.
+For run r08 the comparison was run by hand on the views after the run, and
+it passed. One port of each interface is listed below for every model (run
+r08). Setup and hold are the constraints at the port against the clock edge
+at the block's clock pin, and delays run from that edge to the port with
+5 fF of load, in ps. Nominal is the block without derates or clock
+uncertainty, and sign-off is the block with them, both without port drivers.
 
-========= ========= ===== ==== ============ =============
-Model     Interface Setup Hold Delay, late  Delay, early
-========= ========= ===== ==== ============ =============
-SS_aged   phv_in    70.8  40.9 \-           \-
-SS_aged   keys_out  \-    \-   16.8         78.5
-SS_aged   ring_in   167.9 25.7 \-           \-
-SS_aged   ring_out  \-    \-   4.0          55.1
-SS_fresh  phv_in    59.7  34.4 \-           \-
-SS_fresh  keys_out  \-    \-   17.6         59.3
-SS_fresh  ring_in   163.0 21.3 \-           \-
-SS_fresh  ring_out  \-    \-   4.8          41.2
-TT        phv_in    52.0  27.5 \-           \-
-TT        keys_out  \-    \-   13.9         41.2
-TT        ring_in   159.5 17.9 \-           \-
-TT        ring_out  \-    \-   4.2          28.8
-FF        phv_in    47.7  23.6 \-           \-
-FF        keys_out  \-    \-   11.8         31.8
-FF        ring_in   157.8 16.1 \-           \-
-FF        ring_out  \-    \-   4.4          21.8
-========= ========= ===== ==== ============ =============
+========= ===================== ============ ====== ======= ======== ==============
+Model     Port                  Figure       Model  Nominal Sign-off Model less
+                                                                     sign-off
+========= ===================== ============ ====== ======= ======== ==============
+SS_aged   ``phv_data[0]``       setup        -168.8 -168.8  -106.7   -62.1
+SS_aged   ``phv_data[0]``       hold         224.5  224.5   256.5    -32.0
+SS_aged   ``out_key_a[0]``      delay, late  480.1  465.6   487.6    -7.5
+SS_aged   ``out_key_a[0]``      delay, early 473.0  440.5   402.9    +70.1
+SS_aged   ``ring_in_data[84]``  setup        56.3   56.3    230.6    -174.3
+SS_aged   ``ring_in_data[84]``  hold         -0.1   -0.1    31.6     -31.6
+SS_aged   ``ring_out_data[84]`` delay, late  359.7  346.2   362.5    -2.8
+SS_aged   ``ring_out_data[84]`` delay, early 348.4  322.3   294.9    +53.5
+SS_fresh  ``phv_data[0]``       setup        -162.5 -162.5  -111.4   -51.1
+SS_fresh  ``phv_data[0]``       hold         216.6  216.7   245.3    -28.7
+SS_fresh  ``out_key_a[0]``      delay, late  462.3  448.3   470.8    -8.5
+SS_fresh  ``out_key_a[0]``      delay, early 455.4  424.1   402.9    +52.6
+SS_fresh  ``ring_in_data[84]``  setup        54.5   54.5    222.8    -168.2
+SS_fresh  ``ring_in_data[84]``  hold         0.0    0.0     25.2     -25.2
+SS_fresh  ``ring_out_data[84]`` delay, late  346.4  333.5   350.1    -3.7
+SS_fresh  ``ring_out_data[84]`` delay, early 335.6  310.4   294.9    +40.7
+TT        ``phv_data[0]``       setup        -135.3 -135.3  -89.9    -45.5
+TT        ``phv_data[0]``       hold         167.0  167.0   190.4    -23.4
+TT        ``out_key_a[0]``      delay, late  337.0  327.9   344.3    -7.3
+TT        ``out_key_a[0]``      delay, early 335.4  314.1   298.4    +37.0
+TT        ``ring_in_data[84]``  setup        27.0   27.0    190.2    -163.1
+TT        ``ring_in_data[84]``  hold         7.2    7.2     27.8     -20.5
+TT        ``ring_out_data[84]`` delay, late  247.3  238.8   250.7    -3.5
+TT        ``ring_out_data[84]`` delay, early 243.6  226.4   215.1    +28.6
+FF        ``phv_data[0]``       setup        -116.8 -116.8  -74.4    -42.4
+FF        ``phv_data[0]``       hold         141.8  141.8   162.5    -20.8
+FF        ``out_key_a[0]``      delay, late  266.9  260.7   273.7    -6.8
+FF        ``out_key_a[0]``      delay, early 266.7  250.7   238.2    +28.5
+FF        ``ring_in_data[84]``  setup        12.2   12.2    172.5    -160.3
+FF        ``ring_in_data[84]``  hold         10.8   10.8    28.8     -17.9
+FF        ``ring_out_data[84]`` delay, late  191.2  185.3   194.5    -3.3
+FF        ``ring_out_data[84]`` delay, early 190.7  178.2   169.3    +21.4
+========= ===================== ============ ====== ======= ======== ==============
 
-The setup and hold margins hold the block's clock uncertainty (30 ps setup
-on core_clk, 150 ps on ring_clk, 8 ps hold), which the top applies in its
-own constraints, and the block's OCV of 5% on its internal paths, which a
-cell delay derate of the top does not reach, since the constraints are check
-arcs. Beyond its own uncertainty, the top must therefore keep 41 ps of setup
-margin at the PHV inputs and 18 ps at the ring inputs at SS with aging, and
-16 ps of hold margin at the PHV inputs at FF. The late delays are covered by
-the top's late cell derate on the models. The early delays matter most: the
-top reads hold on paths from the block's outputs with the late
-clock-to-output, 32 ps too late at FF on the key outputs and 22 ps on the
-ring outputs, so it must keep that much hold margin on those paths (run
-r06). The full table is ``work/model_compare.rst`` of the views.
+Against the nominal timing of the block, all setup and hold figures of the
+models agree within 0.1 ps over the 16 sample ports. The late delays come out
+3.8 to 14.7 ps higher, because the model loads each output driver with a
+lumped capacitance, and the early delays 11.9 to 33.2 ps higher, because the
+model has only the late arc (run r08).
+
+Against the block's sign-off timing, the models leave out its clock
+uncertainty (30 ps setup on core_clk, 150 ps on ring_clk, 8 ps hold) and its
+OCV of 5% on its internal paths. The top applies the uncertainty in its
+constraints, but a cell delay derate of the top does not reach the OCV part,
+since the constraints are check arcs. Over the 16 sample ports and all four
+models, the top must therefore keep, beyond its uncertainty, 33.9 ps of setup
+margin at the PHV inputs and 24.3 ps at the ring inputs, both set by the
+aged SS model (run r08). At FF, the hold corner of the PCU Design
+Specification, section 2, the top must keep 13.0 ps of hold margin at the
+PHV inputs and 9.9 ps at the ring inputs (run r08). The late delays are
+covered by the top's late cell derate on the models. The early delays matter
+most, since the top reads hold on paths from the block's outputs with the
+late clock-to-output. At FF this is up to 29.5 ps too late on the outputs to
+the match engine (worst at ``phv_ready``) and 21.5 ps on the ring outputs,
+and the top must keep that much hold margin on those paths (run r08). With
+the aged SS model the same four hold margins grow to 25.5, 23.6, 71.2 and
+53.5 ps (run r08). The figures of all sample ports are in
+``work/model_compare.rst`` of the views.
 
 8 Scan Chains
 =============
 
 All 7,941 flip-flops lie on 12 chains, each from ``scan_in[n]`` to
 ``scan_out[n]`` and stitched by placement. The chains are listed below (run
-r06).
+r08).
 
-======= ============ ========================= ==============
-Chains  Flip-flops   Clocks                    Lockup latch
-======= ============ ========================= ==============
-0 to 3  662 each     core_clk                  none
-4 to 8  662 each     ring_clk, then core_clk   one
-9       661          ring_clk, then core_clk   one
-10, 11  661 each     core_clk                  none
-======= ============ ========================= ==============
+======= ============ ============================ ======================
+Chains  Flip-flops   Clocks                       Lockup latch
+======= ============ ============================ ======================
+0 to 3  662 each     core_clk                     none
+4       662          ring_clk (193), core_clk     ``DLLx2``, one
+5       662          ring_clk (141), core_clk     ``DLLx2``, one
+6       662          ring_clk (38), core_clk      ``DLLx1``, one
+7       662          ring_clk (7), core_clk       ``DLLx1``, one
+8       662          ring_clk (28), core_clk      ``DLLx2``, one
+9       661          ring_clk (11), core_clk      ``DLLx1``, one
+10, 11  661 each     core_clk                     none
+======= ============ ============================ ======================
 
-Shift mode has ``scan_enable`` at 1 and both clocks at 100 MHz in phase
-(section 4). Each flip-flop passes on its inverted output, so a bit that
-has passed n flip-flops leaves inverted n times. The clock gates are
-transparent while ``scan_enable`` is 1. In shift mode every port has 4.0 ns
-each way, 40% of the period. ``pcu_scan.csv`` gives every chain element in
-shift order with its cell and clock. It is traced in the routed database, so
-it includes the lockup latches and skips the port and hold buffers. No
-chain ends on the first stage of a synchronizer.
+The figure after ``ring_clk`` is the number of ring-domain flip-flops at the
+head of the chain, ahead of its lockup latch ``scan_lockup_n``. Shift mode has
+``scan_enable`` at 1 and both clocks at 100 MHz in phase (section 4). Each
+flip-flop passes on its inverted output, and a bit that has passed n
+flip-flops leaves inverted n times. The clock gates are transparent while
+``scan_enable`` is 1. In shift mode every port has 4.0 ns each way, 40% of
+the period. ``pcu_scan.csv`` gives every chain element in shift order with
+its cell and clock. It is traced in the routed database, includes the
+lockup latches and skips the port and hold buffers. No chain ends on the
+first stage of a synchronizer (run r08).
 
 9 Power
 =======
 
 The supply pins are straps of 1.6 um on M9 and M8, given as pins in the
 abstract. The top connects its grid to them on M9. They are listed below
-(run r06).
+(run r08).
 
 ===== ===== ====== ============================================ ==========
 Net   Layer Straps Place                                        Direction
@@ -369,19 +452,22 @@ VSS   M8    18     lower edges at y = 2.672 to 94.472 um        horizontal
 ===== ===== ====== ============================================ ==========
 
 The M9 straps run from y = 2.151 to 99.099 um, and the M8 straps of each net
-lie 5.4 um apart.
+lie 5.4 um apart (run r08).
 
 The block's share of the static IR-drop limit is 2% of 0.7 V (14 mV) per
 rail, measured from its M9 pins. The top's own drop from its bumps to those
-pins adds to it. In run r06 the block dropped 1.92% (13.4 mV) on VDD and
-1.14% (8.0 mV) on VSS, both at clock leaf buffers of the align stage, so
-the limit is met with 0.6 mV to spare on VDD. This is an estimate, since
+pins adds to it. In run r08 the block dropped 1.03% (7.2 mV) on VDD and
+1.10% (7.7 mV) on VSS, both at clock buffers of the align stage
+(``clkbuf_2_2_0_u_align.s3_clk`` and ``clkbuf_leaf_33_u_align.s3_clk``). The
+limit is met with 6.3 mV to spare on VSS. These figures are estimates, since
 each memory is counted at an assumed 2.5 mW.
 
-On the workload run at TT the block takes 79.4 mW (run r06), of which
-42.6 mW is the memories' share. Both are estimates, since the memory power
-is assumed and its timing view is typical only. 48 copies then take about
-3.8 W, also an estimate.
+On the workload run of the bench at TT in functional mode, the block takes
+78.4 mW (run r08), of which 42.6 mW is the memories' share. Both figures are
+estimates, since the memory power rests on the assumed 2.5 mW per memory
+and its typical-only view. The activity comes from a simulation without cell
+delays, and glitch power is left out. 48 copies then take about 3.8 W, also
+an estimate.
 
 10 Hand-off Views
 =================
@@ -408,18 +494,25 @@ pcu_pins.csv        pin order view, with bus and bit of every pin
 pcu_scan.csv        scan chains in shift order
 =================== =============================================================
 
-The kit ships ``fakeram7_128x64`` as an empty layout stub, so ``pcu.gds``
-keeps the eight memories as references to a cell without shapes. The
-memory's layout must be merged at the top from its own source before the
-chip's GDS is complete. The memory's timing view is typical only, so every
-block figure on a path through a memory is an estimate. No arc of the
-models passes through a memory, since every interface path starts or ends
-at a register.
+In run r08 ``make views`` wrote all views in the table and passed the
+abstract check, and then stopped at the earlier reference check of the top
+constraints (section 6.2). The pin order, model and GDS checks and the
+current reference check passed when run by hand on the r08 views afterwards.
+``README.txt`` was not written for r08.
+
+The kit ships ``fakeram7_128x64`` as an empty layout stub, and ``pcu.gds``
+keeps the eight memories as references to a cell without shapes (run r08).
+The memory's layout must be merged at the top from its own source before the
+chip's GDS is complete. The memory's timing view is typical only, and every
+block figure on a path through a memory is an estimate. No arc of the models
+passes through a memory, since every interface path starts or ends at a
+register.
 
 ``make views`` stops when a view is missing or empty, or when one of its
-checks fails: the abstract against the placed pins and straps, the pin order
-against the specification, the top's constraints read back alone, the
-models against the block's timing and the GDS against the memory stubs.
+checks fails. The checks cover the abstract against the placed pins and
+straps, the pin order against the specification, the top's constraints read
+back alone, the models against the block's timing and the GDS against the
+memory stubs.
 
 11 Host Software
 ================
