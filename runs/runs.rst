@@ -53,4 +53,6 @@ c10    9d37241    clock tree +0.3     0     +2.9   \-        \-    59,308   8,38
 c9     5cac996    det. route \-       \-    \-     \-        0     \-       \-       2 tree pins over 50 ps
 c9     5cac996    sign-off   \-       \-    \-     \-        \-    \-       \-       clocks only, port skew 83.8
 c11    44d4352    clock tree +0.3     0     +2.9   \-        \-    59,303   8,382    outlying leaf moved
+c9e    \-         det. route \-       \-    \-     \-        0     \-       \-       slew ECO, 14 drivers upsized
+c9e    \-         sign-off   \-       \-    \-     \-        \-    \-       \-       electrical only, 2 pins over
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
