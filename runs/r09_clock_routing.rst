@@ -113,5 +113,23 @@ layer from M1 to M6.
 Attempt 3 (variant pad8): three sites (0.162 um) of placement padding on
 each side of every cell on an upper clock net, 1,338 cells, on the c10
 tree database, legalized (largest move 11.3 um), then global routing,
-detailed routing and the clock layer check. The result is in the table of
-runs (runs.rst).
+detailed routing (four threads, 20 rounds, one marker left) and the clock
+layer check on the routed database:
+
+========================================== ============ ============
+Figure                                     r08          pad8
+========================================== ============ ============
+Upper clock nets failing the check         404 of 412   407 of 414
+Shapes over 0.110 um touching a pin        1,303        1,278
+Shapes over 0.110 um within 0.6 um of a pin 908          902
+Shapes over 0.110 um farther from a pin    103          123
+========================================== ============ ============
+
+The padding left the pin-access wire as it was, so the sideways steps are
+not caused by neighbouring cells holding the tracks above the pins. They
+come from the detailed router's choice of access point and path inside the
+pin's routing cell, which the flow does not control. The variant is not
+used further. Its single router marker, an M3 spacing between a signal
+wire and the obstruction of memory ``u_table_b`` at y = 77.46 um, is the
+same kind and place as the one marker of release run r09
+(runs/r09_release.rst).

@@ -55,4 +55,8 @@ c9     5cac996    sign-off   \-       \-    \-     \-        \-    \-       \-  
 c11    44d4352    clock tree +0.3     0     +2.9   \-        \-    59,303   8,382    outlying leaf moved
 c9e    \-         det. route \-       \-    \-     \-        0     \-       \-       slew ECO, 14 drivers upsized
 c9e    \-         sign-off   \-       \-    \-     \-        \-    \-       \-       electrical only, 2 pins over
+pad8   \-         det. route \-       \-    \-     \-        1     \-       \-       tree cells padded, 407 fail
+r09    44d4352    global rt. +11.2    0     \-     0         \-    \-       \-       release run, 1,052 tree hold
+r09    44d4352    det. route \-       \-    \-     \-        1     \-       \-       one marker after 20 rounds
+r09    44d4352    sign-off   -3.0     -3.7  +6.0   \-        1     62,978   8,726    port skew met, FAIL
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

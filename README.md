@@ -21,30 +21,24 @@ PHV and output pins along the south edge.
 
 The block is **not signed off**, and release 1.0 is not declared.
 
-- Release run r08: one `make signoff` from an empty build folder on a clean
-  clone of commit 94b873f (`runs/r08_release.rst`) ran every stage to GDS
-  with zero router markers, the sign-off command and the project's checks.
-  Its verdict is SIGNOFF FAIL on two checks. Port-register skew reads
-  83.8 ps at SS against 50 ps (nine registers, seven of them first or last
-  flip-flops of scan chains behind clock gates), and four pins read up to
-  81.7 ps against the 80 ps signal transition limit at SS (none at TT or
-  FF). Routing, deck DRC, LVS, static IR drop (1.10%), setup (+16.6 ps at
-  SS with aging) and hold (+6.7 ps) at every corner in both modes passed.
-  Of the project's checks, clock layers (404 of 412 upper clock nets) and
-  clock transition at every tree pin (79.7 ps) failed, and the views
-  stopped at the old check of the top constraints' reference registers.
-- r08 is the best routed database. Its views were written by the run; the
-  checks that the run did not reach (pin order, timing models, GDS) and the
-  corrected reference-register check (commit 2955dc4) passed on them when
-  run by hand afterwards. `doc/integration.rst` still gives the r06
-  figures and was not renewed from r08.
-- After r08 the tree stage moves the first and last flip-flop of every scan
-  chain to one near the mean clock arrival and keeps clock gates off full
-  tree nets (commits 72c199c, 5cac996, 9d37241). On the r08 placement this
-  took the core_clk registers at the chain ends from up to 86 ps to within
-  20 ps of the mean, and the worst tree pin from 54.6 to 41.4 ps at the
-  tree stage (`runs/r08_clock_tree.rst`). The flow as committed has been
-  run to the tree stage, not end to end.
+- Release run r09: one `make signoff` from an empty build folder on a clean
+  clone of commit 44d4352 (`runs/r09_release.rst`, `runs/signoff_r09.csv`).
+  Its verdict is SIGNOFF FAIL. Port-register skew is met at every corner
+  for the first time (31.2 ps at SS against 50 ps, r08 83.8 ps), and the
+  worst tree pin fell to 52.9 ps at SS (r08 79.7 ps, TT now passes). Setup
+  at SS with aging missed by 3.0 ps on two memory write-data endpoints
+  (+36.8 ps without aging), the router left one marker after 20 rounds (M3
+  spacing to the obstruction of memory `u_table_b`), and 28 pins read over
+  the 80 ps signal transition limit at SS (95.5 ps). Clock layers failed on
+  403 of 414 upper clock nets.
+- Release run r08 (commit 94b873f, `runs/r08_release.rst`) stays the best
+  routed database: zero router markers, setup +16.6 ps at SS with aging,
+  hold +6.7 ps, four signal pins up to 81.7 ps at SS, and port-register
+  skew of 83.8 ps. The views, pictures, excerpts and `doc/integration.rst`
+  come from r08.
+- After r09 a driver upsizing ECO on the routed block took the signal
+  transition misses of variant c9 from 7 pins to 2 with zero router markers
+  (`runs/r09_transition.rst`). It is a trial script, not yet in the flow.
 
 ### RTL freeze and outline
 
@@ -60,7 +54,8 @@ um. The locked limits hold the die area as a goal (`die_area_um2` at most
 Each figure names the run that produced it (records in `runs/`). Run r08
 is the release run from an empty build folder at 94b873f
 (`runs/r08_release.rst`, its sign-off record in `runs/signoff_r08.csv`,
-the project's checks in the same run). The r06 figures come from the
+the project's checks in the same run). Run r09 is the later release run at
+44d4352 (`runs/r09_release.rst`, `runs/signoff_r09.csv`). The r06 figures come from the
 sign-off run recorded in `runs/signoff.csv` and the project's checks on
 that database (commit 63af409); r07 is the previous release run
 (`runs/r07_release.rst`, `runs/signoff_r07.csv`).
@@ -69,16 +64,16 @@ that database (commit 63af409); r07 is the previous release run
 |---|---|---|---|
 | Throughput | 1000 Mpps | 1000 Mpps | r08 sign-off bench |
 | Latency | 9 cycles, fixed | 9 cycles | r08 sign-off bench |
-| Setup slack at SS, 1.0 ns, with aging | >= 0 | +16.6 ps (-7.2 ps in r07) | r08 sign-off and own check |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +16.6 ps (r08); -3.0 ps, 2 endpoints (r09) | r08 and r09 sign-off and own check (r09 fails) |
 | Setup slack at SS without aging | reported beside it | +50.7 ps | r08 own check |
 | Hold slack, all corners | >= 0 | +6.7 ps at FF | r08 sign-off |
 | Clock transition, sign-off | 50 ps | 31.1 ps | r08 sign-off |
-| Clock transition, every tree pin | 50 ps | 79.7 ps at SS, 16 pins over, at a core_clk leaf buffer input and mask clock gates | r08 own check (fails) |
-| Clock skew, port registers | 50 ps | 83.8 ps at SS, 9 of 1,270 over (core_clk latency 318 ps, skew 129 ps) | r08 sign-off (fails) |
-| Signal transition | 80 ps | 81.7 ps at SS, 4 pins over, none at TT and FF (2,430 at SS in r07) | r08 sign-off (fails) |
-| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 8 of 412 nets within the allowance | r08 own check (fails) |
+| Clock transition, every tree pin | 50 ps | 79.7 ps at SS, 16 pins over (r08); 52.9 ps at SS, 4 over, 50.8 ps at FF, TT passes (r09) | r08 and r09 own check (fails) |
+| Clock skew, port registers | 50 ps | 83.8 ps at SS, 9 of 1,270 over (r08); 31.2 ps at SS, none over (r09) | r08 sign-off (fails), r09 sign-off (passes) |
+| Signal transition | 80 ps | 81.7 ps at SS, 4 pins over (r08); 95.5 ps at SS, 28 over, 1 at TT (r09) | r08 and r09 sign-off (fail) |
+| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 8 of 412 nets within the allowance (r08), 11 of 414 (r09) | r08 and r09 own check (fails) |
 | Static IR drop | 2% per rail | 1.10% (7.7 mV) on VSS, 1.03% (7.2 mV) on VDD (macros estimated at 2.5 mW each) | r08 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation | r08 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation (r08); 1 router marker (r09) | r08 sign-off, r09 sign-off (routing fails) |
 | Power, workload at TT | reported | 78.4 mW, 42.6 mW of it in the macros (estimated) | r08 sign-off |
 | Cells | about 50,000 | 47,261 synthesized, 63,107 placed and routed | r08 sign-off |
 | SLVT share | at most 28% | 9.2% | r08 own check |
@@ -105,30 +100,25 @@ stage, sign-off and the project's checks (r08).
 
 Open (rows of `signoff/pending`, each with its records):
 
-- Port-register skew: 83.8 ps at SS in r08. Seven of the nine registers
-  over 50 ps are first or last flip-flops of scan chains behind clock
-  gates; the tree stage now moves those ends to flip-flops near the mean
-  (after r08, routed in no run yet). Two PHV input registers read +53.3 ps.
-  Attempts: `runs/r07_clock_tree.rst`, `runs/r08_clock_tree.rst`.
-- Signal transition: 4 pins at 81.4 to 81.7 ps at SS in r08, none at TT
-  and FF. Seven attempts are recorded, the last the split of nets of more
-  than 24 loads before global routing (`runs/r08_transition.rst`), which
-  with the threshold swap took the count from 2,430 (r07) to 4.
-- Clock layers: pin-access wire below M6 on 404 of 412 upper clock nets in
-  r08 (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`); two
-  attempts reached a routed block.
-- Clock transition at every tree pin: 79.7 ps in r08, at a core_clk leaf
-  buffer input and at mask clock gates hung on one delay-buffer net, which
-  the tree stage now prevents. Routed as variant c9 (commit 5cac996), the
-  flow's extraction read 74.1 ps at the same leaf buffer input and two
-  pins over 50 ps, against 16 in r08.
-- Views: the r08 run stopped at the old reference-register check of the
-  top constraints, whose ring_clk registers arrive in three groups with
-  none within 5 ps of the mean. The check now compares the top's
-  reference with the one that the block's constraints take at each corner
-  (2955dc4), and passes on the r08 views. The views and
-  `doc/integration.rst` have not been written again from one run at the
-  current commit.
+- Signal transition: 28 pins over 80 ps at SS in r09 (95.5 ps), 4 in r08
+  (81.7 ps). Eight attempts are recorded, the last a driver upsizing ECO
+  on the routed block (`runs/r09_transition.rst`), which took variant c9
+  from 7 pins to 2 and is not yet in the flow.
+- Clock layers: pin-access wire below M6 on 403 of 414 upper clock nets in
+  r09. Three attempts reached a routed block, the last with padding around
+  every upper-tree cell (pad8, 407 of 414), which showed that neighbouring
+  cells do not cause the steps (`runs/r09_clock_routing.rst`).
+- Clock transition at every tree pin: 52.9 ps at SS in r09 (4 pins, mask
+  gates), 79.7 ps in r08 at a leaf buffer whose branch the global router
+  detoured about 90 um around the crossbar's M6
+  (`runs/r09_clock_routing.rst`).
+
+Failed in r09 without a pending row, since r08 met them with the same
+flow stages: setup at SS with aging (-3.0 ps, the repair margin of 10 ps
+was 4 ps short of what global routing to the routed block lost) and
+routing (one M3 spacing marker to memory `u_table_b`, the same kind and
+place as in variant pad8). Port-register skew, open after r08, passed in
+r09 and its row was dropped.
 
 ## Building and testing
 
