@@ -85,5 +85,21 @@ Failed: aging slack (-3.0 ps with aging, +36.8 ps without), clock layers
 (403 of 414 upper clock nets with wire off M6 and M7) and clock
 transition at every tree pin at SS (52.9 ps at the clock pin of the mask
 gate ``g_program[25]``, 4 pins over 50 ps, against 79.7 ps and 16 pins in
-r08); at TT it passed (49.6 ps). The results of the remaining checks and
-of the views are in the section below.
+r08); at TT it passed (49.6 ps). Passed: SLVT share (5,768 of 62,978
+cells, 9.2%), the 21 floorplan, pin and chain rules, the scan shift
+simulation of all 12 chains on the routed netlist and the four-state reset
+simulation, each beside its bad input, which failed as it must. The
+project's checks ended at 11 passed and 3 failed.
+
+Views
+=====
+
+``make views`` ran to the end in the release run for the first time and
+every check of the views passed: the abstract (1,389 signal pins, VDD and
+VSS on 9 M9 and 18 M8 straps each), the top's constraints read alone
+(reference pins within 5.0 ps of each corner's own, largest difference
+1.2 ps, core_clk at FF), the pin order (1,188 south pins, with the swapped
+pair of the bad input rejected), the four timing models against the block
+(128 figures, late delays up to +14.7 ps) and the GDS (the eight memories
+kept by reference), and the notes were written. Since r09 failed setup
+and routing, the integration notes keep the r08 figures.
