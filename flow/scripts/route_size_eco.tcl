@@ -245,7 +245,15 @@ proc size_eco_drivers {} {
     if {$net eq ""} {
       continue
     }
-    set out [[$block findNet [get_full_name $net]] getFirstOutput]
+    # The timer's name of a bus net differs from the database's escaped
+    # one (release run r11 stopped here on a NULL net), so the net is
+    # taken through the timer's own handle.
+    set db_net [sta::sta_to_db_net [lindex $net 0]]
+    if {$db_net eq "NULL"} {
+      size_eco_line [format "  no net  %-40s %5.1f ps, not in the database" [get_full_name $pin] $slew]
+      continue
+    }
+    set out [$db_net getFirstOutput]
     if {$out eq "NULL"} {
       continue
     }
