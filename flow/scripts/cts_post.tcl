@@ -69,9 +69,14 @@ foreach port {core_clk ring_clk} {
 # held FIRM while the repair's legalization moves signal cells out of its
 # way, and set PLACED again at the end. The trunk above is left where the
 # builder balanced it: moved as well, it gained about 25 ps of insertion
-# delay over the register tree, which the gated trees below it carried. Taps, macros, hard blockages and
-# buffers already put are the obstacles; a buffer that lands in a channel
-# joins the channel's group.
+# delay over the register tree, which the gated trees below it carried.
+# The builder's delay buffers (delaybuf_*) count as tree buffers: in run
+# r10 the legalization after the builder had left delaybuf_1_core_clk at
+# x = 170.6 um, 16 um from its driver and 20 to 25 um from its loads at
+# x = 190 to 196 um, and its routed net gave 56.6 ps at SS at the mask
+# gates that were hung from it. Taps, macros, hard blockages and buffers
+# already put are the obstacles; a buffer that lands in a channel joins
+# the channel's group.
 set dbu        [$block getDbUnitsPerMicron]
 set occupied   [dict create]
 set row_boxes  {}
@@ -147,7 +152,7 @@ proc tree_height {inst} {
   set height 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set load [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match clkbuf_* [$load getName]] && [$load findITerm Y] ne "NULL"} {
+    if {![$iterm isOutputSignal] && [regexp {^(clkbuf|delaybuf)_} [$load getName]] && [$load findITerm Y] ne "NULL"} {
       set height [expr {max($height, [tree_height $load] + 1)}]
     }
   }
@@ -157,7 +162,7 @@ proc tree_height {inst} {
 set heights [dict create]
 set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || ![string match clkbuf_* [$inst getName]]} {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -167,13 +172,13 @@ foreach inst [$block getInsts] {
   lappend tree_buffers [list [tree_height $inst] $inst]
 }
 
-set moved_tree {}
-set moved_total 0.0
-foreach entry [lsort -integer -index 0 $tree_buffers] {
-  lassign $entry height inst
-  if {$height > 1} {
-    break
-  }
+# Puts a tree buffer on the free sites nearest the centre of its loads
+# (or, with one load, halfway to its driver) when it stands more than
+# 3 um from that point, and holds it FIRM. Returns the distance in um, or
+# 0 where it stays.
+proc tree_put_at_loads {inst} {
+  upvar 1 occupied occupied row_boxes row_boxes row_height row_height dbu dbu \
+    site_width site_width site_x0 site_x0 row_y0 row_y0
   set net  [[$inst findITerm Y] getNet]
   set loads 0
   set sx 0.0
@@ -187,27 +192,41 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
+  if {$loads == 0} {
+    return 0
+  }
   # A buffer with one load is a repeater: halfway between its driver and
   # its load
   if {$loads == 1} {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
-      continue
+      return 0
     }
     lassign [$driver getAvgXY] found x y
     set loads 2
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
-  set master [$inst getMaster]
-  set w  [$master getWidth]
+  set w  [[$inst getMaster] getWidth]
   set tx [expr {round($sx / $loads - $w / 2.0)}]
   set ty [expr {round($sy / $loads - $row_height / 2.0)}]
   set box [$inst getBBox]
   set offset [expr {(abs([$box xMin] - $tx) + abs([$box yMin] - $ty)) / double($dbu)}]
   if {$offset <= 3.0} {
-    continue
+    return 0
   }
+  if {![tree_put_at $inst $tx $ty]} {
+    return 0
+  }
+  return $offset
+}
+
+# Puts a tree buffer on the free sites nearest tx, ty and holds it FIRM.
+# Returns 0 where no row within 10 um has room.
+proc tree_put_at {inst tx ty} {
+  upvar 1 occupied occupied row_boxes row_boxes row_height row_height dbu dbu \
+    site_width site_width site_x0 site_x0 row_y0 row_y0
+  set w [[$inst getMaster] getWidth]
   # Rows nearest the target first, until a row is farther than the best
   set best ""
   foreach row [lsort -integer -index end [lmap row $row_boxes {
@@ -227,7 +246,7 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
     }
   }
   if {$best eq ""} {
-    continue
+    return 0
   }
   lassign $best cost x y orient
   $inst setOrient $orient
@@ -241,8 +260,21 @@ foreach entry [lsort -integer -index 0 $tree_buffers] {
       $group addInst $inst
     }
   }
-  lappend moved_tree $inst
-  set moved_total [expr {$moved_total + $offset}]
+  return 1
+}
+
+set moved_tree {}
+set moved_total 0.0
+foreach entry [lsort -integer -index 0 $tree_buffers] {
+  lassign $entry height inst
+  if {$height > 1} {
+    break
+  }
+  set offset [tree_put_at_loads $inst]
+  if {$offset > 0} {
+    lappend moved_tree $inst
+    set moved_total [expr {$moved_total + $offset}]
+  }
 }
 utl::report [format "cts_post: %d tree buffers put back at their loads, %.0f um in all" [llength $moved_tree] $moved_total]
 
@@ -571,6 +603,36 @@ foreach entry [gate_offsets] {
 }
 utl::report "cts_post: $lifted clock gates hung higher in the tree"
 
+# A tree buffer whose gates have all been hung higher drives nothing
+# (run r10: seven of the builder's delay buffers were left so, each a
+# load on the net above). It is removed, and so is a buffer above that
+# drives nothing once it is gone.
+set dangling 0
+for {set round 0} {$round < 16} {incr round} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      continue
+    }
+    set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [$net getBTerms] eq ""} {
+      odb::dbNet_destroy $net
+    }
+    incr found
+  }
+  incr dangling $found
+  if {!$found} {
+    break
+  }
+}
+utl::report "cts_post: $dangling tree buffers without loads removed"
+
 # ----------------------------------------------------------------------------
 # Long clock wires
 # ----------------------------------------------------------------------------
@@ -646,6 +708,83 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 utl::report "cts_post: $upsized clock net drivers upsized"
+
+# A net whose driver has reached the largest drive and whose loads still
+# read more than CTS_SLEW_TARGET ps is split: the loads nearer its
+# farthest load than to the driver take a copy of the driver, fed from the
+# same net and put beside it. In run r10 clkbuf_5_10__f_core_clk_regs, a
+# BUFx24 at x = 94 um, drove eight leaf buffers at x = 81 to 114 um and
+# one at x = 47.6 um, which read 47.2 ps here and 55.1 ps at SS once
+# routed. The copy keeps the number of stages and drives the far wire
+# alone. A copy put at its loads instead moved the fault to the net above
+# (58.2 ps at the copy's input on the r10 placement, variant c2).
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {![regexp {^(clkbuf|delaybuf)_} [$driver getName]] || ![string match BUFx24_* [$master getName]]} {
+    continue
+  }
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend loads $iterm
+    }
+  }
+  if {$worst <= $::env(CTS_SLEW_TARGET) || [llength $loads] < 2} {
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found dx dy
+  set far ""
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set d [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$far eq "" || $d > [lindex $far 0]} {
+      set far [list $d $x $y]
+    }
+  }
+  lassign $far fd fx fy
+  set group {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $fx) + abs($y - $fy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend group $iterm
+    }
+  }
+  if {![llength $group] || [llength $group] == [llength $loads]} {
+    continue
+  }
+  set copy [odb::dbInst_create $block $master "[$driver getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set box [$driver getBBox]
+  tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  if {[tree_put_at $copy $x $y]} {
+    lappend moved_tree $copy
+  }
+  incr split
+  utl::report [format "cts_post: %s split, %d of %d loads (%.1f ps) on %s" \
+    [$net getName] [llength $group] [llength $loads] $worst [$copy getName]]
+}
+if {$split} {
+  estimate_parasitics -placement
+}
+utl::report "cts_post: $split clock nets split"
 
 # Gated registers against the mean once the tree is complete
 set worst {}
@@ -888,9 +1027,56 @@ utl::report "cts_post: double spacing on $spaced clock nets"
 # Legalization
 # ----------------------------------------------------------------------------
 
+# Tree cells: the buffers and gates that drive clock nets
+proc tree_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      lappend cells [[$net getFirstOutput] getInst]
+    }
+  }
+  return $cells
+}
+set before [dict create]
+foreach inst [tree_cells] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
 detailed_placement
 foreach inst $moved_tree {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
+
+# What the legalization did to the tree, and the clock transition it
+# leaves at placement parasitics (the flow's clock wire resistance of
+# 51 ohm/um is above that of M6 and M7)
+set shift {0.0 ""}
+foreach inst [tree_cells] {
+  if {[dict exists $before [$inst getName]]} {
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set d [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$d > [lindex $shift 0]} {
+      set shift [list $d [$inst getName]]
+    }
+  }
+}
+utl::report [format "cts_post: legalization moved tree cells by at most %.1f um (%s)" {*}$shift]
+estimate_parasitics -placement
+set slews {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne "NULL"} {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend slews [list [get_property [get_pins $name] slew_max] $name]
+    }
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  utl::report [format "cts_post: clock transition %.1f ps at %s" {*}$entry]
+}
