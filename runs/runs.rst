@@ -68,4 +68,9 @@ r10    4ec9cd7    global rt. +11.1    0     \-     0         \-    \-       \-  
 r10    4ec9cd7    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 15 rounds
 r10    4ec9cd7    filler     +35.9    0     \-     \-        0     \-       \-       route ECO, 22 drivers resized
 r10    4ec9cd7    sign-off   +36.0    0     +4.3   \-        0     63,074   8,733    SIGNOFF OPEN, 2 slew pins
+c12    \-         clock tree \-       \-    \-     \-        \-    \-       \-       r10 placement, +86 ps gates
+c13    \-         clock tree +30.3    0     +2.6   \-        \-    59,369   8,390    far loads split at loads
+c14    a56417d    clock tree +30.3    0     +2.6   \-        \-    59,361   8,389    copy beside driver, 39.2 ps
+c14    a56417d    global rt. +14.2    0     \-     0         \-    \-       \-       244 hold buffers
+c14    a56417d    det. route \-       \-    \-     \-        0     \-       \-       tree pins 41.0 ps at SS
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

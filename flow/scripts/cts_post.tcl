@@ -717,7 +717,7 @@ utl::report "cts_post: $upsized clock net drivers upsized"
 # one at x = 47.6 um, which read 47.2 ps here and 55.1 ps at SS once
 # routed. The copy keeps the number of stages and drives the far wire
 # alone. A copy put at its loads instead moved the fault to the net above
-# (58.2 ps at the copy's input on the r10 placement, variant c2).
+# (58.2 ps at the copy's input on the r10 placement, variant c13).
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
