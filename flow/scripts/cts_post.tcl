@@ -291,7 +291,11 @@ utl::report [format "cts_post: %d tree buffers put back at their loads, %.0f um 
 # stands more than CTS_MAX_WIRE_LENGTH um from its branch buffer gives its
 # registers to the nearest other leaf of the same clock root (the same
 # port buffer or clock gate above) within CTS_OUTLIER_REACH um, if that one
-# stays within CTS_OUTLIER_LEAF_LOADS loads, and is removed.
+# stays within CTS_OUTLIER_LEAF_LOADS loads, and is removed. In release
+# run r11 such a leaf had five registers (clkbuf_leaf_18_u_input.phv_clk
+# at x = 77.9 um, 56 um from its branch buffer behind two repeaters), one
+# more than the limit of four then set, and port-register skew at SS read
+# 67.9 ps; the limit is eight since.
 
 # First clock gate output or port net above a tree net
 proc tree_root {net} {
