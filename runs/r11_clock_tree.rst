@@ -136,3 +136,26 @@ State
 The fix is in the flow from a56417d and in no release run yet: release run
 r11 ran the tree stage of 5922ea2 (runs/r11_release.rst). The item stays
 in ``signoff/pending`` until a release run shows it.
+
+Tree stage, r11 placement
+=========================
+
+Release run r11 failed port-register skew at SS on five PHV input
+registers behind an outlying leaf of five registers (runs/r11_release.rst).
+Variant c15 ran the tree stage of a56417d with ``CTS_OUTLIER_LOADS``
+raised from four to eight on r11's ``3_place.odb`` with four threads:
+
+- the five registers of ``clkbuf_leaf_18_u_input.phv_clk`` (59 um from its
+  branch buffer) moved to ``clknet_leaf_53_u_input.phv_clk`` and the leaf
+  was removed; ``clkbuf_leaf_0_core_clk_regs`` was reported as an
+  outlying leaf with no other leaf of its root within reach, and kept;
+- three tree buffers without loads were removed and four nets were split
+  (one of them, ``delaynet_25_core_clk``, gave six of its seven loads to
+  the copy);
+- the gated registers lie within -39 ps of their clock's mean;
+- the tree-stage report reads 38.7 ps at the worst tree pin, core_clk
+  latency skew 146.7 ps, setup +28.3 ps at SS with aging (+60.7 ps
+  without), hold +2.2 ps at FF, and 4,511 hold buffers (r11: 4,572).
+
+c15's global route was started at landing; it has not been read, and c15
+has not been routed.

@@ -73,4 +73,9 @@ c13    \-         clock tree +30.3    0     +2.6   \-        \-    59,369   8,39
 c14    a56417d    clock tree +30.3    0     +2.6   \-        \-    59,361   8,389    copy beside driver, 39.2 ps
 c14    a56417d    global rt. +14.2    0     \-     0         \-    \-       \-       244 hold buffers
 c14    a56417d    det. route \-       \-    \-     \-        0     \-       \-       tree pins 41.0 ps at SS
+r11    5922ea2    global rt. \-       \-    \-     0         \-    \-       \-       release run, 531 hold buffers
+r11    5922ea2    det. route \-       \-    \-     \-        0     \-       \-       zero markers after 11 rounds
+r11    e1233e9    filler     +19.5    0     -1.3   \-        0     \-       \-       repair in two passes, 11 left
+r11    e1233e9    sign-off   +19.5    0     +4.2   \-        0     63,447   8,765    SIGNOFF FAIL, port skew 67.9
+c15    \-         clock tree +28.3    0     +2.2   \-        \-    59,312   8,385    r11 placement, outlier 8
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -106,8 +106,9 @@ Open (rows of `signoff/pending`, each with its records):
 - Signal transition: 2 pins at SS in r10, 0.6 ps and 0.06 ps over 80 ps,
   on nets that the first form of the routed-block repair read under its
   76 ps limit. The repair's second pass on a new extraction (39973c6, after
-  r10) resized the remaining drivers on copies of r09's routed database
-  (`runs/r10_route_eco.rst`). Nine attempts are recorded.
+  r10) ran in release run r11 and left 11 pins at SS on drivers at their
+  largest drive and on wire-bound buffers, which need repeaters rather
+  than larger drives (`runs/r11_release.rst`). Ten attempts are recorded.
 - Clock layers: pin-access wire below M6 on 399 of 408 upper clock nets in
   r10. Three attempts reached a routed block, the last with padding around
   every upper-tree cell (pad8, 407 of 414), which showed that neighbouring
@@ -118,11 +119,32 @@ Open (rows of `signoff/pending`, each with its records):
   and M7 were tried on r09's routed database; the wider net read worse
   (`runs/r10_route_eco.rst`).
 
-Work after r10, not yet in a release run: the routed-block repair in two
-passes, sized by the timer, with a blocked band along a memory edge where
-the router leaves a marker against it (39973c6, 5277b74). On r09's routed
-database it cleared r09's router marker and took setup from -3.0 to
-+37.5 ps in the flow's reading (variant e4).
+Release run r11 (`runs/r11_release.rst`) ran the two-pass routed-block
+repair from an empty build folder on 5922ea2; its filler stage stopped on a
+net-name lookup, which e1233e9 fixed, and the same command then ran again
+from the filler stage on. Its verdict is SIGNOFF FAIL: port-register skew
+at SS read 67.9 ps (five PHV input registers on a leaf of five registers,
+56 um from its branch buffer, one more than the outlying-leaf step took),
+and 11 signal pins at SS (87.1 ps), 2 at TT and 3 at FF were over 80 ps,
+on drivers at their largest drive and on wire-bound buffers. Setup
+(+19.5 ps at SS with aging), hold (+4.2 ps), routing, DRC, LVS and IR drop
+(1.15%) passed. Of the project's checks read at landing, clock transition
+at every tree pin passed in r11 (43.9 ps at SS, with the tree stage of
+5922ea2 on r11's placement), and clock layers failed (396 of 407 nets). No
+release is declared from r11; release 1.0 on r10 stands.
+
+Work after r11, not yet in a release run:
+
+- The tree stage puts the builder's delay buffers at their loads, removes
+  tree buffers left without loads, and splits the far loads of a BUFx24
+  net over the slew target onto a copy of the driver (a56417d). On r10's
+  placement (variant c14) the routed block before the filler stage's
+  repair read 41.0 ps at SS at the worst tree pin, with no pin over 50 ps
+  at SS, TT or FF, against 56.9 ps for r10 read the same way
+  (`runs/r11_clock_tree.rst`). Port-register skew, setup and hold of that
+  tree at sign-off are not known yet.
+- The outlying-leaf step takes leaves of up to eight registers instead of
+  four (`CTS_OUTLIER_LOADS`), against r11's port-register skew miss.
 
 ## Building and testing
 
