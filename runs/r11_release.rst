@@ -89,15 +89,26 @@ pass 2). Sizing alone does not reach these nets; they need repeaters.
 Project checks
 ==============
 
-Read at landing: clock layers failed (396 of 407 upper clock nets with wire
-off M6 and M7); aging slack passed (+19.5 ps with aging, +58.1 ps
-without); clock transition at every tree pin passed at every corner in
-both modes (43.9 ps at SS, 38.2 ps at TT and 36.8 ps at FF, at
-``clkbuf_leaf_278_core_clk_regs/A``), with the tree stage of 5922ea2, that
-is without a56417d, on this placement; SLVT share passed (5,770 of 63,447
-cells, 9.1%). Each of these checks failed on its bad input as before. The
-remaining project checks and the views were still running when this
-record was written and are not reported here.
+Clock layers failed (396 of 407 upper clock nets with wire off M6 and
+M7). Passed: aging slack (+19.5 ps with aging, +58.1 ps without), clock
+transition at every tree pin at every corner in both modes (43.9 ps at SS,
+38.2 ps at TT and 36.8 ps at FF, at ``clkbuf_leaf_278_core_clk_regs/A``,
+with the tree stage of 5922ea2, that is without a56417d, on this
+placement), SLVT share (5,770 of 63,447 cells, 9.1%), the floorplan, pin
+and chain rules (48.00% starting utilization), the scan shift simulation
+and the four-state reset simulation, each beside its bad input. The
+project's checks ended at 13 passed and 1 failed.
+
+Views
+=====
+
+``make views`` ran to the end and every check of the views passed: the
+abstract (1,389 signal pins as placed), the top's constraints read alone,
+the pin order (1,188 south pins), the four timing models against the block
+(128 figures, constraints within 0.0 ps, late delays up to +14.7 ps) and
+the GDS (the eight memories kept by reference). ``make pictures`` was not
+run on r11, so the figures in ``doc/figures`` and ``runs/excerpts`` stay
+those of r10.
 
 Release
 =======

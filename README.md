@@ -128,10 +128,11 @@ at SS read 67.9 ps (five PHV input registers on a leaf of five registers,
 and 11 signal pins at SS (87.1 ps), 2 at TT and 3 at FF were over 80 ps,
 on drivers at their largest drive and on wire-bound buffers. Setup
 (+19.5 ps at SS with aging), hold (+4.2 ps), routing, DRC, LVS and IR drop
-(1.15%) passed. Of the project's checks read at landing, clock transition
+(1.15%) passed. Of the project's checks (13 passed, 1 failed), clock transition
 at every tree pin passed in r11 (43.9 ps at SS, with the tree stage of
-5922ea2 on r11's placement), and clock layers failed (396 of 407 nets). No
-release is declared from r11; release 1.0 on r10 stands.
+5922ea2 on r11's placement), and clock layers failed (396 of 407 nets).
+The views and their checks passed. No release is declared from r11;
+release 1.0 on r10 stands.
 
 Work after r11, not yet in a release run:
 
