@@ -117,7 +117,11 @@ Open (rows of `signoff/pending`, each with its records):
   20 to 25 um from its driver, which the routed-block repair took one
   drive up. Upsizing to the largest drive (BUFx24) and double width on M6
   and M7 were tried on r09's routed database; the wider net read worse
-  (`runs/r10_route_eco.rst`).
+  (`runs/r10_route_eco.rst`). r11 passed this check on its own placement.
+- Port-register skew at SS (sign-off clocks, failed in r11, passed in
+  r10): 67.9 ps in r11 on an outlying leaf of five PHV input registers.
+  The outlying-leaf step now takes leaves of up to eight registers
+  (8ed27b3), shown at the tree stage only (variant c15).
 
 Release run r11 (`runs/r11_release.rst`) ran the two-pass routed-block
 repair from an empty build folder on 5922ea2; its filler stage stopped on a
