@@ -13,12 +13,15 @@
 # 2. Transition. The driver of each signal pin still over the signal limit,
 #    and of each clock pin over the clock limit, takes a larger drive of its
 #    function and threshold. The threshold swap cannot mend a driver that
-#    is SLVT already (runs/r09_transition.rst: 7 of 7 pins on c9).
-# 3. Routing. The resized cells are legalized with every other cell
-#    locked, the wires of their nets and of the nets in the router's
-#    remaining markers are removed, and the global router (incremental)
-#    and the detailed router route them again. The block is extracted
-#    again, and steps 2 and 3 run once more on what is left.
+#    is SLVT already (runs/r09_transition.rst: 7 of 7 pins on c9). A
+#    signal net that loses more than size_eco_wire_bound of transition
+#    along its wire, or whose driver has no larger drive, takes a repeater
+#    instead (step 2b).
+# 3. Routing. The resized cells and the repeaters are legalized with
+#    every other cell locked, the wires of their nets and of the nets in
+#    the router's remaining markers are removed, and the global router
+#    (incremental) and the detailed router route them again. The block is
+#    extracted again, and steps 2 and 3 run once more on what is left.
 #
 # A swap or resize that takes hold at the cell's outputs under
 # route_vt_eco.tcl's hold margin, and below its figure before, is undone.
@@ -37,6 +40,14 @@ set ::size_eco_slew_limit   76.0
 set ::size_eco_clock_limit  47.5
 set ::size_eco_iterations   20
 set ::size_eco_passes       2
+# A signal net whose worst load reads this much more transition (ps) than
+# its driver's output is wire-bound: in release run r11 the AND2x6 driver
+# of _34528_ read 49.8 ps at its output and 87.1 ps at a load 46 um away,
+# and the step from AND2x4 had left that load at 87.0 ps. Such a net takes
+# a repeater if its far loads have this much setup slack (ps) to give.
+set ::size_eco_wire_bound      20.0
+set ::size_eco_repeater_slack  40.0
+set ::size_eco_repeater_master BUFx12f_ASAP7_75t_SL
 # From route_vt_eco.tcl, sourced in the same scope
 set ::size_eco_spef     $vt_eco_spef
 set ::size_eco_hold_min $vt_eco_hold_min
@@ -191,7 +202,8 @@ size_eco_summary "after setup"
 # ----------------------------------------------------------------------------
 
 # Drives of the same function and threshold above a master's, smallest
-# first, at most three
+# first. Release run r11 offered three and left scan_in_buffer_8 at
+# 88.7 ps on its third (BUFx6f), where BUFx10 read 74.1 ps a pass later.
 proc size_eco_larger_masters {name} {
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> family drive fast flavour]} {
     return {}
@@ -205,7 +217,7 @@ proc size_eco_larger_masters {name} {
       }
     }
   }
-  return [lrange [lmap entry [lsort -real -index 0 $larger] {lindex $entry 1}] 0 2]
+  return [lmap entry [lsort -real -index 0 $larger] {lindex $entry 1}]
 }
 
 # Worst transition at the loads of a cell's outputs, in ps
@@ -266,11 +278,10 @@ proc size_eco_drivers {} {
 }
 
 # Each driver takes the smallest larger drive that the timer, on the
-# present wires, reads within its limit at every load, or the largest of
-# three tried. In the first trial one step up left two of 17 nets over
-# 80 ps at sign-off (88.4 ps at place22383/A, from 95.5 ps). A clock net
-# that the largest drive leaves over its limit is wire-bound and is left
-# as it is: double width and spacing on M6 and M7 raised the worst load of
+# present wires, reads within its limit at every load, or the largest. In
+# the first trial one step up left two of 17 nets over 80 ps at sign-off
+# (88.4 ps at place22383/A, from 95.5 ps). A clock net that the largest
+# drive leaves over its limit is wire-bound and is left as it is: double width and spacing on M6 and M7 raised the worst load of
 # such a net from 52.3 to 54.6 ps once routed again (fourth trial).
 proc size_eco_resize {drivers} {
   set block   [ord::get_db_block]
@@ -302,6 +313,125 @@ proc size_eco_resize {drivers} {
   set undone [size_eco_undo_hold resized $before]
   size_eco_line "transition: [dict size $drivers] drivers over the limits, [dict size $resized] resized, $undone undone for hold"
   return $resized
+}
+
+# Drivers over the limits split into those that a larger drive can mend
+# and those that need a repeater: a signal net that is wire-bound, or whose
+# driver has no larger drive. Clock nets stay with sizing; their
+# distribution belongs to the tree stage.
+proc size_eco_sort {drivers} {
+  set block  [ord::get_db_block]
+  set sized  [dict create]
+  set repeat [dict create]
+  dict for {name entry} $drivers {
+    lassign $entry slew clocked
+    set inst [$block findInst $name]
+    if {$clocked} {
+      dict set sized $name $entry
+      continue
+    }
+    set out 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set value [get_property [sta::find_pin [$iterm getName]] slew_max]
+        if {$value ne "" && $value > $out} {
+          set out $value
+        }
+      }
+    }
+    set loss [expr {[size_eco_load_slew $inst] - $out}]
+    if {$loss > $::size_eco_wire_bound
+        || [llength [size_eco_larger_masters [[$inst getMaster] getName]]] == 0} {
+      dict set repeat $name [list $slew $out $loss]
+    } else {
+      dict set sized $name $entry
+    }
+  }
+  return [list $sized $repeat]
+}
+
+# 2b. Each wire-bound net gives its far loads (those further from the
+# driver than half the furthest one) to a repeater half-way from the
+# driver to their centroid, so that each of the two nets carries about
+# half of the wire. A net with a port, or whose far loads have less setup
+# slack than size_eco_repeater_slack, is left as it is and listed.
+# Returns the new repeaters, by name, with the driver that they serve.
+proc size_eco_repeat {drivers} {
+  set block    [ord::get_db_block]
+  set master   [[ord::get_db] findMaster $::size_eco_repeater_master]
+  set inserted [dict create]
+  dict for {name entry} $drivers {
+    lassign $entry slew out loss
+    set inst [$block findInst $name]
+    set drive ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set drive $iterm
+      }
+    }
+    set net [$drive getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      size_eco_line [format "  kept    %-40s %5.1f ps, its net has a port" $name $slew]
+      continue
+    }
+    lassign [$drive getAvgXY] found dx dy
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $drive} {
+        lassign [$iterm getAvgXY] found x y
+        set d [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend loads [list $iterm $x $y $d]
+        set reach [expr {max($reach, $d)}]
+      }
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    set slack ""
+    foreach load $loads {
+      lassign $load iterm x y d
+      if {$d > $reach / 2.0} {
+        lappend far $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        set value [get_property [sta::find_pin [$iterm getName]] slack_max]
+        if {$value ne "" && ($slack eq "" || $value < $slack)} {
+          set slack $value
+        }
+      }
+    }
+    if {$slack ne "" && $slack < $::size_eco_repeater_slack} {
+      size_eco_line [format "  kept    %-40s %5.1f ps, far loads at %.1f ps of setup slack" $name $slew $slack]
+      continue
+    }
+    set px [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
+    set py [expr {round(($dy + $sy / [llength $far]) / 2.0)}]
+    set k 0
+    while {[$block findInst "route_repeater_$k"] ne "NULL" || [$block findNet "route_repeater_${k}_net"] ne "NULL"} {
+      incr k
+    }
+    set buffer [odb::dbInst_create $block $master "route_repeater_$k"]
+    set branch [odb::dbNet_create $block "route_repeater_${k}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set inserted [$buffer getName] $name
+    set dbu [$block getDbUnitsPerMicron]
+    size_eco_line [format "  repeat  %-40s %5.1f ps (%.1f ps lost on the wire), %d of %d loads to %s at %.1f %.1f um" \
+      $name $slew $loss [llength $far] [llength $loads] [$buffer getName] \
+      [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+  }
+  if {[dict size $inserted] > 0} {
+    global_connect
+  }
+  size_eco_line "repeaters: [dict size $drivers] wire-bound nets, [dict size $inserted] repeaters"
+  return $inserted
 }
 
 # The router's remaining markers in a report: their nets are routed again.
@@ -399,11 +529,24 @@ proc size_eco_route {pass resized marked obstacles} {
       lappend locked $inst
     }
   }
+  set dbu [$block getDbUnitsPerMicron]
+  set wanted [dict create]
+  dict for {name old} $resized {
+    if {[string match route_repeater_* $name]} {
+      dict set wanted $name [[$block findInst $name] getLocation]
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  dict for {name location} $wanted {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    size_eco_line [format "  placed  %-40s %.1f um from its point" $name \
+      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+  }
 
   set nets $marked
   dict for {name old} $resized {
@@ -455,13 +598,16 @@ proc size_eco_route {pass resized marked obstacles} {
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   size_eco_line "pass $pass"
-  set resized [size_eco_resize [size_eco_drivers]]
+  lassign [size_eco_sort [size_eco_drivers]] sized repeat
+  set resized  [size_eco_resize $sized]
+  set inserted [size_eco_repeat $repeat]
   lassign [size_eco_markers $drc_report] marked obstacles
-  if {[dict size $resized] == 0 && [llength $marked] == 0} {
-    size_eco_line "pass $pass: no driver to resize and no marker"
+  if {[dict size $resized] == 0 && [dict size $inserted] == 0 && [llength $marked] == 0} {
+    size_eco_line "pass $pass: no driver to resize or repeat and no marker"
     break
   }
-  set drc_report [size_eco_route $pass $resized $marked $obstacles]
+  # The new repeaters move and take their nets along as the resized cells do
+  set drc_report [size_eco_route $pass [dict merge $resized $inserted] $marked $obstacles]
 
   # Extraction of the new routes, as in route_vt_eco.tcl
   set odb $::env(RESULTS_DIR)/5_3_size_eco_$pass.odb
