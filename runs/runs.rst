@@ -78,4 +78,6 @@ r11    5922ea2    det. route \-       \-    \-     \-        0     \-       \-  
 r11    e1233e9    filler     +19.5    0     -1.3   \-        0     \-       \-       repair in two passes, 11 left
 r11    e1233e9    sign-off   +19.5    0     +4.2   \-        0     63,447   8,765    SIGNOFF FAIL, port skew 67.9
 c15    \-         clock tree +28.3    0     +2.2   \-        \-    59,312   8,385    r11 placement, outlier 8
+t1     3492655    filler     +19.5    0     -1.3   \-        0     \-       \-       r11 routed, 4 repeaters
+t1     3492655    sign-off   +19.5    0     +4.6   \-        \-    \-       \-       no slew pin; r11 port skew
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

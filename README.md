@@ -150,6 +150,12 @@ Work after r11, not yet in a release run:
   tree at sign-off are not known yet.
 - The outlying-leaf step takes leaves of up to eight registers instead of
   four (`CTS_OUTLIER_LOADS`), against r11's port-register skew miss.
+- The routed-block repair gives the far loads of a wire-bound signal net,
+  or of a driver at its largest drive, to a repeater half-way to them
+  (3492655). On r11's routed block (variant t1) it put four repeaters and
+  sign-off's electrical group then read no signal pin over 80 ps at SS, TT
+  or FF, with setup at +19.5 ps and hold at +4.6 ps
+  (`runs/r12_route_repeaters.rst`).
 
 ## Building and testing
 
