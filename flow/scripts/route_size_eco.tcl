@@ -401,6 +401,10 @@ proc size_eco_repeat {drivers} {
         }
       }
     }
+    if {[llength $far] == 0} {
+      size_eco_line [format "  kept    %-40s %5.1f ps, no load away from the driver" $name $slew]
+      continue
+    }
     if {$slack ne "" && $slack < $::size_eco_repeater_slack} {
       size_eco_line [format "  kept    %-40s %5.1f ps, far loads at %.1f ps of setup slack" $name $slew $slack]
       continue
