@@ -589,11 +589,51 @@ proc size_eco_route {pass resized marked obstacles} {
     close $handle
   }
   size_eco_line "routing: $markers markers left"
+
+  # Release run r12's first pass (12 repeaters, 10 resized drivers) ended
+  # with zero markers and a net without a wire. A net that the global
+  # router did not take up again is marked changed and routed once more.
+  set bare [size_eco_bare_nets]
+  if {[llength $bare] > 0} {
+    size_eco_line "routing: [llength $bare] nets without a wire: [lmap net $bare {$net getName}]"
+    global_route -start_incremental
+    foreach net $bare {
+      set iterm [lindex [$net getITerms] end]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    set report $::env(REPORTS_DIR)/5_3_size_eco_drc_${pass}b.rpt
+    file delete $report
+    lset args 1 $report
+    detailed_route {*}$args
+    set markers 0
+    if {[file exists $report]} {
+      set handle [open $report]
+      set markers [llength [regexp -all -inline {violation type:} [read $handle]]]
+      close $handle
+    }
+    size_eco_line "routing: [llength [size_eco_bare_nets]] nets without a wire and $markers markers after routing them again"
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_size_eco_antennas_$pass.log
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     utl::error FLW 961 "route_size_eco: nets left unrouted"
   }
   return $report
+}
+
+# Signal nets of two pins or more that have no wire
+proc size_eco_bare_nets {} {
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare $net
+    }
+  }
+  return $bare
 }
 
 # The second pass judges the routed result of the first, from a new
