@@ -1,17 +1,6 @@
 # ============================================================================
-# fill_pre.tcl  Strap keep-outs and transition repair ahead of filler cells
+# fill_pre.tcl  Transition repair and strap keep-outs ahead of filler cells
 # ============================================================================
-
-# The keep-outs of pdn_post.tcl served placement only. Filler cells must
-# close the rows under the straps too.
-set removed 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getInstance] eq "NULL"} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
-}
-utl::report "fill_pre: $removed placement blockages removed"
 
 # Transition repair on the routed block by threshold swap, with the
 # router's database loaded (route_vt_eco.tcl)
@@ -21,3 +10,18 @@ source [file join [file dirname [info script]] route_vt_eco.tcl]
 # router's remaining markers, by threshold swap and upsizing with
 # incremental routing (route_size_eco.tcl)
 source [file join [file dirname [info script]] route_size_eco.tcl]
+
+# The keep-outs of pdn_post.tcl served placement, and they still serve
+# the repair's legalization above: in release run r12 they were removed
+# first, and two of its twelve repeaters went under the V2 to V4 stacks of
+# an M5 strap pair, where the detailed router found no access to their
+# output pins and left their nets unrouted. Filler cells must close the
+# rows under the straps, so the keep-outs go now.
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::report "fill_pre: $removed placement blockages removed"
