@@ -48,6 +48,8 @@ set ::size_eco_passes       2
 set ::size_eco_wire_bound      20.0
 set ::size_eco_repeater_slack  40.0
 set ::size_eco_repeater_master BUFx12f_ASAP7_75t_SL
+# Drivers whose repeater was taken out again, unrouted
+set ::size_eco_no_repeat {}
 # From route_vt_eco.tcl, sourced in the same scope
 set ::size_eco_spef     $vt_eco_spef
 set ::size_eco_hold_min $vt_eco_hold_min
@@ -362,6 +364,10 @@ proc size_eco_repeat {drivers} {
   set inserted [dict create]
   dict for {name entry} $drivers {
     lassign $entry slew out loss
+    if {$name in $::size_eco_no_repeat} {
+      size_eco_line [format "  kept    %-40s %5.1f ps, its repeater was not routed" $name $slew]
+      continue
+    }
     set inst [$block findInst $name]
     set drive ""
     foreach iterm [$inst getITerms] {
@@ -591,13 +597,59 @@ proc size_eco_route {pass resized marked obstacles} {
   size_eco_line "routing: $markers markers left"
 
   # Release run r12's first pass (12 repeaters, 10 resized drivers) ended
-  # with zero markers and a net without a wire. A net that the global
-  # router did not take up again is marked changed and routed once more.
+  # with zero markers and a repeater's output net without a wire, in each of
+  # three tries; marking the net changed and routing it again did not route
+  # it. A repeater with a net that has no wire is taken out again: its
+  # loads go back to the driver's net, which is routed again. Any other
+  # net without a wire is marked changed and routed again.
   set bare [size_eco_bare_nets]
   if {[llength $bare] > 0} {
     size_eco_line "routing: [llength $bare] nets without a wire: [lmap net $bare {$net getName}]"
-    global_route -start_incremental
+    set repeaters {}
+    set others {}
     foreach net $bare {
+      set owner ""
+      foreach iterm [$net getITerms] {
+        if {[string match route_repeater_* [[$iterm getInst] getName]]} {
+          set owner [[$iterm getInst] getName]
+        }
+      }
+      if {$owner ne ""} {
+        lappend repeaters $owner
+      } else {
+        lappend others [$net getName]
+      }
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $repeaters] {
+      set buffer [$block findInst $name]
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      set loads  {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend loads $iterm
+        }
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend ::size_eco_no_repeat [[$driver getInst] getName]
+      }
+      size_eco_line "  removed $name, [llength $loads] loads back on [$input getName]"
+    }
+    foreach name $others {
+      set net   [$block findNet $name]
       set iterm [lindex [$net getITerms] end]
       $iterm disconnect
       $iterm connect $net
