@@ -80,4 +80,7 @@ r11    e1233e9    sign-off   +19.5    0     +4.2   \-        0     63,447   8,76
 c15    \-         clock tree +28.3    0     +2.2   \-        \-    59,312   8,385    r11 placement, outlier 8
 t1     3492655    filler     +19.5    0     -1.3   \-        0     \-       \-       r11 routed, 4 repeaters
 t1     3492655    sign-off   +19.5    0     +4.6   \-        \-    \-       \-       no slew pin; r11 port skew
+r12    ec8a1c9    global rt. +10.2    \-    \-     0         \-    \-       \-       release run, 335 hold buffers
+r12    ec8a1c9    det. route \-       \-    \-     \-        0     \-       \-       zero markers
+r12    2483556    filler     +21.1    \-    +0.8   \-        0     \-       \-       stopped, repeater unrouted
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

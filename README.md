@@ -138,6 +138,15 @@ at every tree pin passed in r11 (43.9 ps at SS, with the tree stage of
 The views and their checks passed. No release is declared from r11;
 release 1.0 on r10 stands.
 
+Release run r12 (`runs/r12_release.rst`) started from an empty build folder
+on ec8a1c9 and reached a routed block with zero markers, no global-route
+overflow and setup at +21.1 ps in the filler stage's extraction. Its filler
+stage stopped three times (FLW-0961) on repeater nets that the detailed
+router left without a wire; 2483556 and 408553e answer two causes, and no
+sign-off run reached r12. A probe of its routed block (not a project
+check) read the port registers at most 49.7 ps from the mean at SS, where
+the same probe read 73.4 ps on r11.
+
 Work after r11, not yet in a release run:
 
 - The tree stage puts the builder's delay buffers at their loads, removes
@@ -155,7 +164,11 @@ Work after r11, not yet in a release run:
   (3492655). On r11's routed block (variant t1) it put four repeaters and
   sign-off's electrical group then read no signal pin over 80 ps at SS, TT
   or FF, with setup at +19.5 ps and hold at +4.6 ps
-  (`runs/r12_route_repeaters.rst`).
+  (`runs/r12_route_repeaters.rst`). On r12's block fresh from routing, two
+  of twelve repeaters were left unrouted; the placement keep-outs under the
+  strap via stacks now stay until the repair has placed its cells
+  (2483556), and a repeater that the router still leaves without a wire is
+  taken out again (408553e).
 
 ## Building and testing
 
