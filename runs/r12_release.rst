@@ -36,7 +36,13 @@ The run is not one uninterrupted command:
    and after the second routing of 354b154. The command was stopped.
    408553e takes such a repeater out again (its loads go back on the
    driver's net, which is routed again). ``make route`` then ran the
-   filler stage a fourth time in the same folder.
+   filler stage a fourth time in the same folder. It took
+   ``route_repeater_9`` out again (six loads back on ``net28113``), and
+   after routing again no net was without a wire and the router had zero
+   markers. The stage then went on to extract the block for its second
+   pass and was stopped there at the end of the session, so the filler
+   stage of r12 has not ended, and its transition figures after the repair
+   are not known.
 
 No sign-off run was made on r12: each of the three ``make signoff``
 invocations stopped at the filler stage, and the session ended before a
@@ -109,3 +115,7 @@ stopped the stage:
 408553e removes such a repeater again and routes the driver's net as it
 was; the driver then takes no repeater in a later pass. That leaves the
 net's transition as it was before the repair.
+In the fourth try this routed the block with no net left without a wire
+and zero markers. Repeaters are placed only where legalization puts them;
+why the router found no route for ``route_repeater_9_net`` is still open,
+and a repeater that is taken out leaves its net over the limit.

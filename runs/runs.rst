@@ -83,4 +83,5 @@ t1     3492655    sign-off   +19.5    0     +4.6   \-        \-    \-       \-  
 r12    ec8a1c9    global rt. +10.2    \-    \-     0         \-    \-       \-       release run, 335 hold buffers
 r12    ec8a1c9    det. route \-       \-    \-     \-        0     \-       \-       zero markers
 r12    2483556    filler     +21.1    \-    +0.8   \-        0     \-       \-       stopped, repeater unrouted
+r12    408553e    filler     \-       \-    \-     \-        0     \-       \-       repeater removed, routed; cut
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -168,7 +168,9 @@ Work after r11, not yet in a release run:
   of twelve repeaters were left unrouted; the placement keep-outs under the
   strap via stacks now stay until the repair has placed its cells
   (2483556), and a repeater that the router still leaves without a wire is
-  taken out again (408553e).
+  taken out again (408553e); on r12's block that left no net unrouted and
+  zero markers, and the stage was stopped in its second pass at the end of
+  the session.
 
 ## Building and testing
 
