@@ -669,6 +669,9 @@ proc size_eco_route {pass resized marked obstacles} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_size_eco_antennas_$pass.log
   if {![design_is_routed -verbose]} {
+    # The failing state is kept for study, since the stage writes no
+    # database of its own when it stops here
+    write_db $::env(RESULTS_DIR)/5_3_size_eco_unrouted_$pass.odb
     utl::error FLW 961 "route_size_eco: nets left unrouted"
   }
   return $report
