@@ -84,4 +84,6 @@ r12    ec8a1c9    global rt. +10.2    \-    \-     0         \-    \-       \-  
 r12    ec8a1c9    det. route \-       \-    \-     \-        0     \-       \-       zero markers
 r12    2483556    filler     +21.1    \-    +0.8   \-        0     \-       \-       stopped, repeater unrouted
 r12    408553e    filler     \-       \-    \-     \-        0     \-       \-       repeater removed, routed; cut
+cl1    \-         det. route \-       \-    \-     \-        0     \-       \-       r12 upper clock nets alone, 399
+cl2    \-         det. route \-       \-    \-     \-        \-    \-       \-       M6-M7 only, 115 nets unrouted
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -43,29 +43,17 @@ set failed_nets {}
 set unrouted {}
 set total 0.0
 foreach net $upper {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
     continue
   }
-  set iterator [odb::dbWirePathItr]
-  set path     [odb::dbWirePath]
-  set piece    [odb::dbWirePathShape]
-  $iterator begin $wire
   set worst 0.0
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
-      set total [expr {$total + $length}]
-      if {$layer ni {M6 M7} && $length > $worst} {
-        set worst $length
-        set worst_layer $layer
-      }
+  foreach shape [clock_wire_shapes $net $dbu] {
+    lassign $shape layer length
+    set total [expr {$total + $length}]
+    if {$layer ni {M6 M7} && $length > $worst} {
+      set worst $length
+      set worst_layer $layer
     }
   }
   if {$worst > $stack_step} {

@@ -42,3 +42,28 @@ proc clock_tree_nets {block} {
   }
   return $nets
 }
+
+# Every wire shape of a net as {layer length}, length in um along its longer
+# side; vias are left out. An unrouted net gives an empty list.
+proc clock_wire_shapes {net dbu} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      lappend shapes [list [[$shape getTechLayer] getName] \
+                           [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]]
+    }
+  }
+  return $shapes
+}

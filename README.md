@@ -112,7 +112,12 @@ Open (rows of `signoff/pending`, each with its records):
 - Clock layers: pin-access wire below M6 on 399 of 408 upper clock nets in
   r10. Three attempts reached a routed block, the last with padding around
   every upper-tree cell (pad8, 407 of 414), which showed that neighbouring
-  cells do not cause the steps (`runs/r09_clock_routing.rst`).
+  cells do not cause the steps (`runs/r09_clock_routing.rst`). A fourth,
+  diagnostic attempt routed r12's 419 upper clock nets with no signal net
+  in the block: 399 still fail, so the detailed router itself joins close
+  pins and jogs at pin access below M6. Held to M6 and M7, it leaves 115
+  nets unrouted, since it builds no via stack below its bottom layer
+  (runs cl1 and cl2, `runs/r13_clock_layers.rst`).
 - Clock transition at every tree pin: 56.6 ps at SS in r10 at a mask gate
   20 to 25 um from its driver, which the routed-block repair took one
   drive up. Upsizing to the largest drive (BUFx24) and double width on M6
