@@ -1,11 +1,8 @@
 # ============================================================================
-# clock_layer_lengths.tcl  Wire of the upper clock nets off M6 and M7
+# clock_layer_lengths.tcl  Upper clock wire off M6 and M7 by length
 # ============================================================================
-# A probe for the clock layer class (runs/r13_clock_layers.rst), not a
-# check: flow/checks/clock_layers.tcl is the check. It counts, for the clock
-# nets above the leaves of PROBE_ODB, the wire shapes on M1 to M5 by length
-# and the nets by their longest such shape, against the 0.110 um pin-stack
-# allowance of the PCU Design Specification, section 9.1.
+# Not a check (flow/checks/clock_layers.tcl is the check). Bins are set
+# against the 0.110 um pin-stack allowance.
 
 if {![info exists ::env(PROBE_ODB)] || ![file exists $::env(PROBE_ODB)]} {
   puts "FAIL probe: PROBE_ODB is not set or does not exist"
