@@ -289,6 +289,8 @@ proc size_eco_resize {drivers} {
   set block   [ord::get_db_block]
   set resized [dict create]
   set before  [dict create]
+  set clocked_cells {}
+  set hold_whole [expr {[sta::worst_slack_cmd min] * 1e12}]
   dict for {name entry} $drivers {
     lassign $entry slew clocked
     set inst    [$block findInst $name]
@@ -308,11 +310,35 @@ proc size_eco_resize {drivers} {
       }
     }
     dict set resized $name $old
+    if {$clocked} {
+      lappend clocked_cells $name
+    }
     size_eco_line [format "  resized %-40s %-22s %5.1f ps -> %-22s %5.1f ps" $name $old $slew \
       [$master getName] $now]
   }
   size_eco_reread
   set undone [size_eco_undo_hold resized $before]
+
+  # A clock driver's hold cost shows at the registers it clocks, not at its
+  # own outputs. In release run r13 two steps of the tree's repair buffer
+  # wire31465, to BUFx24, went with hold falling from -2.0 to -13.8 ps.
+  set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set kept {}
+  foreach name $clocked_cells {
+    if {[dict exists $resized $name]} {
+      lappend kept $name
+    }
+  }
+  if {[llength $kept] > 0 && $hold_after < $::size_eco_hold_min && $hold_after < $hold_whole - 0.5} {
+    foreach name $kept {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $resized $name]]
+      dict unset resized $name
+      incr undone
+    }
+    size_eco_reread
+    size_eco_line [format "  undone  %d clock drivers, hold %.1f ps before, %.1f ps after, %.1f ps undone" \
+      [llength $kept] $hold_whole $hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
   size_eco_line "transition: [dict size $drivers] drivers over the limits, [dict size $resized] resized, $undone undone for hold"
   return $resized
 }
@@ -358,6 +384,32 @@ proc size_eco_sort {drivers} {
 # half of the wire. A net with a port, or whose far loads have less setup
 # slack than size_eco_repeater_slack, is left as it is and listed.
 # Returns the new repeaters, by name, with the driver that they serve.
+# A point inside a memory or its halo goes to the nearest side outside
+# them. In release run r13 route_repeater_1 and route_repeater_5 had their
+# points on u_table_b, and the moved repeater's input net kept a spacing
+# marker at the memory's edge through both passes.
+proc size_eco_clear_of_macros {x y} {
+  set block  [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+      continue
+    }
+    set sides [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                    [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 proc size_eco_repeat {drivers} {
   set block    [ord::get_db_block]
   set master   [[ord::get_db] findMaster $::size_eco_repeater_master]
@@ -417,6 +469,7 @@ proc size_eco_repeat {drivers} {
     }
     set px [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
     set py [expr {round(($dy + $sy / [llength $far]) / 2.0)}]
+    lassign [size_eco_clear_of_macros $px $py] px py
     set k 0
     while {[$block findInst "route_repeater_$k"] ne "NULL" || [$block findNet "route_repeater_${k}_net"] ne "NULL"} {
       incr k
@@ -605,6 +658,9 @@ proc size_eco_route {pass resized marked obstacles} {
   set bare [size_eco_bare_nets]
   if {[llength $bare] > 0} {
     size_eco_line "routing: [llength $bare] nets without a wire: [lmap net $bare {$net getName}]"
+
+    # Kept for study, since the cause is not known
+    write_db $::env(RESULTS_DIR)/5_3_size_eco_bare_$pass.odb
     set repeaters {}
     set others {}
     foreach net $bare {
@@ -669,8 +725,6 @@ proc size_eco_route {pass resized marked obstacles} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_size_eco_antennas_$pass.log
   if {![design_is_routed -verbose]} {
-    # The failing state is kept for study, since the stage writes no
-    # database of its own when it stops here
     write_db $::env(RESULTS_DIR)/5_3_size_eco_unrouted_$pass.odb
     utl::error FLW 961 "route_size_eco: nets left unrouted"
   }
