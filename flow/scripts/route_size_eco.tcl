@@ -44,9 +44,13 @@ set ::size_eco_passes       2
 # its driver's output is wire-bound: in release run r11 the AND2x6 driver
 # of _34528_ read 49.8 ps at its output and 87.1 ps at a load 46 um away,
 # and the step from AND2x4 had left that load at 87.0 ps. Such a net takes
-# a repeater if its far loads have this much setup slack (ps) to give.
+# a repeater if its far loads have this much setup slack (ps) to give: a
+# BUFx12f stage read 18 to 30 ps at SS in release run r13's sign-off paths,
+# and 10 ps of margin stays. At 40 ps, r13 left wire37406's 27 loads (far
+# ones at 38.4 ps of slack) alone, and all 13 of its transition misses at
+# sign-off were on that net.
 set ::size_eco_wire_bound      20.0
-set ::size_eco_repeater_slack  40.0
+set ::size_eco_repeater_slack  30.0
 set ::size_eco_repeater_master BUFx12f_ASAP7_75t_SL
 # Drivers whose repeater was taken out again, unrouted
 set ::size_eco_no_repeat {}
