@@ -42,8 +42,8 @@ check-floorplan: $(RESULTS)/3_3_place_gp.done
 	@mkdir -p $(CI_OUT)
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb $(FLOORPLAN_RULES) | tee $(CI_OUT)/floorplan_rules.log
 
-# A placed database with two pins swapped and a macro turned must fail the
-# rules on exactly those items.
+# A placed database with two pins swapped, a macro turned and a scan output
+# cut from its chain must fail the rules on exactly those items.
 check-floorplan-fault: $(RESULTS)/3_3_place_gp.done
 	@mkdir -p $(CI_OUT)
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(CI_OUT)/floorplan_bad.odb \
@@ -51,6 +51,7 @@ check-floorplan-fault: $(RESULTS)/3_3_place_gp.done
 	! PLACED_ODB=$(CI_OUT)/floorplan_bad.odb $(FLOORPLAN_RULES) > $(CI_OUT)/floorplan_fault.log 2>&1
 	grep -q '^FAIL pins/south_order' $(CI_OUT)/floorplan_fault.log
 	grep -q '^FAIL macros/orientation' $(CI_OUT)/floorplan_fault.log
+	grep -q '^FAIL chains/ends' $(CI_OUT)/floorplan_fault.log
 	@echo "floorplan rules fail on the bad input as expected"
 
 # ----------------------------------------------------------------------------

@@ -241,10 +241,14 @@ if {$::env(SCAN_CHAINS) == 0} {
   # Chain elements behind a net (scan_trace_next)
   source [file join $checks_dir .. scripts scan_trace.tcl]
 
-  # Net that drives a scan output port through buffers
+  # Net that drives a scan output port through buffers. Release run r13
+  # had 17 buffers between chain 2's last flip-flop and its port, past an
+  # earlier bound of 16, so only a net seen twice ends the walk.
   proc port_driver_net {bterm} {
-    set net [$bterm getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
+    set net  [$bterm getNet]
+    set seen {}
+    while {$net ne "NULL" && [lsearch -exact $seen $net] < 0} {
+      lappend seen $net
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         break

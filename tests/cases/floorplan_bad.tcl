@@ -2,8 +2,9 @@
 # floorplan_bad.tcl  Placed database with a broken pin order and macro
 # ============================================================================
 # Reads PLACED_ODB, swaps the places of phv_data[0] and phv_data[1], turns
-# the first macro of the row to R0 and writes BAD_ODB. The floorplan rules
-# must then fail pins/south_order and macros/orientation.
+# the first macro of the row to R0, cuts scan_out[0] from its chain and
+# writes BAD_ODB. The floorplan rules must then fail pins/south_order,
+# macros/orientation and chains/ends.
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -28,5 +29,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Cut the last chain buffer from scan_out[0]
+set net    [[$block findBTerm "scan_out\[0\]"] getNet]
+set driver [$net getFirstOutput]
+$driver disconnect
+$driver connect [odb::dbNet_create $block scan_out_cut]
 
 write_db $::env(BAD_ODB)
