@@ -13,15 +13,22 @@ proc scan_clock {iterm} {
   return $port
 }
 
-# Whether a net reaches a port through buffers
+# Whether a net reaches a port through buffers. Release run r13 had 17
+# buffers before scan_out[2], past an earlier bound of 16 levels, so the
+# search now ends only when no new net is left.
 proc scan_reaches {net bterm} {
   set queue [list $net]
-  for {set depth 0} {$depth < 16 && [llength $queue]} {incr depth} {
+  set seen  {}
+  while {[llength $queue]} {
     set following {}
     foreach net $queue {
       if {$net eq [$bterm getNet]} {
         return 1
       }
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
           lappend following [[[$iterm getInst] findITerm Y] getNet]
