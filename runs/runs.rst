@@ -86,4 +86,8 @@ r12    2483556    filler     +21.1    \-    +0.8   \-        0     \-       \-  
 r12    408553e    filler     \-       \-    \-     \-        0     \-       \-       repeater removed, routed; cut
 cl1    \-         det. route \-       \-    \-     \-        0     \-       \-       r12 upper clock nets alone, 399
 cl2    \-         det. route \-       \-    \-     \-        \-    \-       \-       M6-M7 only, 115 nets unrouted
+r13    a9684d6    global rt. +10.5    0     \-     0         \-    \-       \-       release run, 944 hold buffers
+r13    a9684d6    det. route \-       \-    \-     \-        0     \-       \-       zero markers
+r13    a9684d6    filler     +23.1    \-    -13.8  \-        3     \-       \-       repeater on memory, tree resize
+r13    ec33cde    sign-off   +23.1    0     -6.1   \-        1     63,927   8,803    SIGNOFF FAIL, 13 slew pins
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -109,6 +109,8 @@ Open (rows of `signoff/pending`, each with its records):
   r10) ran in release run r11 and left 11 pins at SS on drivers at their
   largest drive and on wire-bound buffers, which need repeaters rather
   than larger drives (`runs/r11_release.rst`). Ten attempts are recorded.
+  Repeaters on such nets ran in r13, whose 13 pins are all on one net that
+  the repair left alone (`runs/r13_release.rst`).
 - Clock layers: pin-access wire below M6 on 399 of 408 upper clock nets in
   r10. Three attempts reached a routed block, the last with padding around
   every upper-tree cell (pad8, 407 of 414), which showed that neighbouring
@@ -123,10 +125,10 @@ Open (rows of `signoff/pending`, each with its records):
   drive up. Upsizing to the largest drive (BUFx24) and double width on M6
   and M7 were tried on r09's routed database; the wider net read worse
   (`runs/r10_route_eco.rst`). r11 passed this check on its own placement.
-- Port-register skew at SS (sign-off clocks, failed in r11, passed in
-  r10): 67.9 ps in r11 on an outlying leaf of five PHV input registers.
-  The outlying-leaf step now takes leaves of up to eight registers
-  (8ed27b3), shown at the tree stage only (variant c15).
+  r13 read 60.5 ps at SS at the input of `clkbuf_5_18__f_core_clk_regs`,
+  on a net that carries four BUFx24 inputs since the tree stage split two
+  leaf nets onto copies of their drivers. Its driver is a repair buffer
+  that global routing put in the tree.
 
 Release run r11 (`runs/r11_release.rst`) ran the two-pass routed-block
 repair from an empty build folder on 5922ea2; its filler stage stopped on a
@@ -147,35 +149,39 @@ Release run r12 (`runs/r12_release.rst`) started from an empty build folder
 on ec8a1c9 and reached a routed block with zero markers, no global-route
 overflow and setup at +21.1 ps in the filler stage's extraction. Its filler
 stage stopped three times (FLW-0961) on repeater nets that the detailed
-router left without a wire; 2483556 and 408553e answer two causes, and no
-sign-off run reached r12. A probe of its routed block (not a project
-check) read the port registers at most 49.7 ps from the mean at SS, where
-the same probe read 73.4 ps on r11.
+router left without a wire, and no sign-off run reached r12.
 
-Work after r11, not yet in a release run:
+Release run r13 (`runs/r13_release.rst`) built the block from an empty
+build folder on a9684d6, with the filler-stage changes that answer r12's
+stops. Its verdict is SIGNOFF FAIL, on misses that the routed-block repair
+made:
 
-- The tree stage puts the builder's delay buffers at their loads, removes
-  tree buffers left without loads, and splits the far loads of a BUFx24
-  net over the slew target onto a copy of the driver (a56417d). On r10's
-  placement (variant c14) the routed block before the filler stage's
-  repair read 41.0 ps at SS at the worst tree pin, with no pin over 50 ps
-  at SS, TT or FF, against 56.9 ps for r10 read the same way
-  (`runs/r11_clock_tree.rst`). Port-register skew, setup and hold of that
-  tree at sign-off are not known yet.
-- The outlying-leaf step takes leaves of up to eight registers instead of
-  four (`CTS_OUTLIER_LOADS`), against r11's port-register skew miss.
-- The routed-block repair gives the far loads of a wire-bound signal net,
-  or of a driver at its largest drive, to a repeater half-way to them
-  (3492655). On r11's routed block (variant t1) it put four repeaters and
-  sign-off's electrical group then read no signal pin over 80 ps at SS, TT
-  or FF, with setup at +19.5 ps and hold at +4.6 ps
-  (`runs/r12_route_repeaters.rst`). On r12's block fresh from routing, two
-  of twelve repeaters were left unrouted; the placement keep-outs under the
-  strap via stacks now stay until the repair has placed its cells
-  (2483556), and a repeater that the router still leaves without a wire is
-  taken out again (408553e); on r12's block that left no net unrouted and
-  zero markers, and the stage was stopped in its second pass at the end of
-  the session.
+- Routing: one M3 spacing marker at the lower edge of memory `u_table_b`,
+  on the input net of a repeater whose point lay on the memory.
+- Hold at FF: -6.1 ps on 30 endpoints, after two resizes of a repair
+  buffer inside the core clock tree (`wire31465`, to BUFx24). Its output
+  net read 60.5 ps at SS at the input of `clkbuf_5_18__f_core_clk_regs`,
+  which fails the project's clock transition check.
+- Signal transition (open): 13 pins over 80 ps (91.5 ps at SS), all loads
+  of one net that the repair left alone for its far loads' setup slack.
+
+Port-register skew passed at 32.2 ps at SS, with r11's outlying leaf
+moved by the outlying-leaf step of 8ed27b3, and its pending row is gone.
+Setup at SS with aging read +23.1 ps (54.8 ps without aging), IR drop
+1.06%, and deck DRC, LVS, equivalence and gate-level simulation passed.
+The floorplan rules failed chains/ends on a walk bound that 17 buffers
+before `scan_out[2]` exceeded. 8148a34 removes the bound, and the rules
+then pass on r13's block. No release is declared from r13, and release
+1.0 on r10 stands.
+
+Work after r13, not yet in a release run (`runs/r13_release.rst`):
+
+- The routed-block repair moves a repeater's point off the memories and
+  their 2 um margin, undoes clock-driver resizes together when the worst
+  hold falls under the margin, and writes the database as soon as a net
+  without a wire is found (54700e7).
+- Its repeater setup-slack floor is 30 ps instead of 40 ps (3916ae8),
+  against r13's 13 transition misses.
 
 ## Building and testing
 
