@@ -181,3 +181,45 @@ Fixes for the next run (54700e7)
 
 The filler stage was run again with 54700e7 on r13's routed block (variant
 t2, six threads), while r13's sign-off ran. See the section below.
+
+Variant t2: the fixes on r13's routed block
+===========================================
+
+Variant t2 ran the filler stage of 54700e7 on r13's ``5_2_route.odb`` with
+six threads. It started from the same threshold swap (30 pins over 80 ps,
+setup +21.1 ps after 35 cells to SLVT, hold -2.0 ps). Lines of its first
+pass:
+
+.. code-block:: text
+
+   undone  3 clock drivers, hold -2.0 ps before, -5.0 ps after, -2.0 ps undone
+   repeat  place22643     82.4 ps (24.4 ps lost on the wire), 2 of 2 loads to route_repeater_1 at 155.2 79.5 um
+   repeat  place22392    134.9 ps (71.6 ps lost on the wire), 2 of 2 loads to route_repeater_5 at 151.2 75.5 um
+   routing: 0 markers left
+   routing: 4 nets without a wire: route_repeater_2_net route_repeater_4_net route_repeater_6_net route_repeater_8_net
+
+- The three clock-driver resizes (``wire31465``, ``wire31463``,
+  ``delaybuf_16_core_clk``) took the worst hold from -2.0 to -5.0 ps before
+  any routing, and were undone. The cost that r13 paid in hold came from
+  them.
+- The repeater points on ``u_table_b`` went to its side (155.2 um) and
+  below it (75.5 um). The router ended the pass with zero markers, where
+  r13 had kept one at that memory's edge.
+- Four repeater nets had no wire. t2 wrote the database at that point
+  (``5_3_size_eco_bare_1.odb``). Each of the four nets had no routing
+  guide, while their input nets had guides. The incremental global router
+  had not routed them: their repeaters had moved 0.0 to 0.4 um in
+  legalization. Repeater 7 also moved 0.3 um and got guides, so the move
+  alone does not decide it.
+
+t2 was stopped in its repeat routing after the first pass, to free the
+threads for the probe below. Its second pass and sign-off figures are not
+known.
+
+Probe g1 (``runs/probes/bare_net_guides.tcl``, six threads) read t2's
+database. It gave the four nets to the global router with
+``grt::add_net_to_route`` and ran ``global_route``. The four nets got 19,
+17, 37 and 95 guides, and the other 65,315 nets kept theirs. The repair
+now does the same for any net that it routes again and that is left
+without guides after the incremental global route. That change has not
+yet run in the flow.

@@ -632,6 +632,22 @@ proc size_eco_route {pass resized marked obstacles} {
   size_eco_line "routing: [llength $nets] nets routed again, [llength $marked] of them from the router's markers"
   global_route -end_incremental
 
+  # The incremental global router gave no guides to four new repeater nets
+  # in variant t2, whose cells had stayed in their routing cells, and the
+  # detailed router then left them without a wire. Such nets are routed
+  # globally on their own, which keeps every other net's guides.
+  set unguided {}
+  foreach net $nets {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided $net
+      grt::add_net_to_route $net
+    }
+  }
+  if {[llength $unguided] > 0} {
+    size_eco_line "routing: [llength $unguided] nets without guides routed globally: [lmap net $unguided {$net getName}]"
+    global_route
+  }
+
   set report $::env(REPORTS_DIR)/5_3_size_eco_drc_$pass.rpt
   file delete $report
   set args [list -output_drc $report -droute_end_iter $::size_eco_iterations -verbose 1]

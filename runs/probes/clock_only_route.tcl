@@ -6,12 +6,8 @@
 # Inputs: PROBE_ODB (a 5_1_grt.odb), PROBE_OUT, PROBE_THREADS and, as an
 # option, PROBE_DRT_LAYERS (the router's layer range, such as M6-M7).
 
-foreach name {PROBE_ODB PROBE_OUT PROBE_THREADS} {
-  if {![info exists ::env($name)]} {
-    puts "FAIL probe: $name is not set"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] common.tcl]
+probe_require {PROBE_ODB PROBE_OUT PROBE_THREADS}
 read_db $::env(PROBE_ODB)
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. .. flow checks clock_tree.tcl]

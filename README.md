@@ -182,6 +182,13 @@ Work after r13, not yet in a release run (`runs/r13_release.rst`):
   without a wire is found (54700e7).
 - Its repeater setup-slack floor is 30 ps instead of 40 ps (3916ae8),
   against r13's 13 transition misses.
+- On r13's routed block (variant t2) the first two fixes undid three
+  clock-driver resizes that took hold from -2.0 to -5.0 ps and left zero
+  markers after the first pass. Four repeater nets had no wire, and the
+  kept database showed that they had no global-route guides. A net that the
+  repair routes again and that the incremental global router leaves
+  without guides is now routed globally on its own. A probe gave the four
+  nets guides that way and kept every other net's guides (run g1).
 
 ## Building and testing
 
