@@ -409,8 +409,8 @@ are listed below with their bad inputs, on which each must fail.
 =========================== ============================================ ==========================================
 Check                       What it measures                             Bad input
 =========================== ============================================ ==========================================
-floorplan rules             utilization by footprint, outline, macro     pins swapped and a macro turned
-                            row, channels, halos, pin order and layers,
+floorplan rules             utilization by footprint, outline, macro     pins swapped, a macro turned and a scan
+                            row, channels, halos, pin order and layers,  output cut from its chain
                             chains
 four-state reset            no unknown output after reset (Icarus)       command toggle without its clear
 scan shift                  every chain shifts, lengths within one       chain 3 cut
