@@ -222,6 +222,6 @@ database. It gave the four nets to the global router with
 17, 37 and 95 guides, and the other 65,315 nets kept theirs. The repair
 now does the same for any net that it routes again and that is left
 without guides after the incremental global route. That change has not
-yet run in the flow. g1's detailed route was stopped at the end of the
-session, in its second round (93 markers after the first, all nets), so
-whether the four nets are routed with their new guides is not yet shown.
+yet run in the flow. g1's detailed router then ended with zero markers
+(93 after its first round) and no net without a wire, so the four nets
+were routed with their new guides.

@@ -91,5 +91,5 @@ r13    a9684d6    det. route \-       \-    \-     \-        0     \-       \-  
 r13    a9684d6    filler     +23.1    \-    -13.8  \-        3     \-       \-       repeater on memory, tree resize
 r13    ec33cde    sign-off   +23.1    0     -6.1   \-        1     63,927   8,803    SIGNOFF FAIL, 13 slew pins
 t2     54700e7    filler     +21.1    \-    -2.0   \-        0     \-       \-       r13 routed; pass 1, 4 unguided
-g1     \-         global rt. \-       \-    \-     \-        \-    \-       \-       4 unguided nets routed alone
+g1     \-         det. route \-       \-    \-     \-        0     \-       \-       4 unguided nets given guides
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

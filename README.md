@@ -188,8 +188,8 @@ Work after r13, not yet in a release run (`runs/r13_release.rst`):
   kept database showed that they had no global-route guides. A net that the
   repair routes again and that the incremental global router leaves
   without guides is now routed globally on its own. A probe gave the four
-  nets guides that way and kept every other net's guides (run g1). Its
-  detailed route did not finish in the session.
+  nets guides that way, kept every other net's guides, and its detailed
+  router then routed them with zero markers (run g1).
 
 ## Building and testing
 
