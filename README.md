@@ -103,6 +103,12 @@ the views (r10).
 
 Open (rows of `signoff/pending`, each with its records):
 
+- Routing and hold at FF (release run r13 only, both passed in r10): one
+  M3 spacing marker at memory `u_table_b` and -6.1 ps of hold at FF, both
+  left by the routed-block repair. The fixes of 54700e7 ran on r13's
+  routed block through the repair's first pass (variant t2) and have not
+  reached sign-off (`runs/r13_release.rst`).
+
 - Signal transition: 2 pins at SS in r10, 0.6 ps and 0.06 ps over 80 ps,
   on nets that the first form of the routed-block repair read under its
   76 ps limit. The repair's second pass on a new extraction (39973c6, after
