@@ -665,52 +665,56 @@ estimate_parasitics -placement
 # repair buffers on the tree are barred from synthesis and repair, so
 # nothing else sizes them. A tree buffer held in place above grows in
 # place, and is set free for the legalization.
-set ladders {
-  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-}
-set upsized 0
-for {set round 0} {$round < 3} {incr round} {
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^([A-Za-z]+x[0-9a-z]+)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> size flavour]} {
-      continue
-    }
-    set next ""
-    foreach ladder $ladders {
-      set index [lsearch -exact $ladder $size]
-      if {$index >= 0 && $index < [llength $ladder] - 1} {
-        set next [lindex $ladder [expr {$index + 1}]]_$flavour
+proc upsize_tree_drivers {block db} {
+  set ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  }
+  set upsized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {^([A-Za-z]+x[0-9a-z]+)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set next ""
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+          set next [lindex $ladder [expr {$index + 1}]]_$flavour
+        }
+      }
+      if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $::env(CTS_SLEW_TARGET)} {
+        $driver swapMaster [$db findMaster $next]
+        if {[$driver getPlacementStatus] eq "FIRM"} {
+          $driver setPlacementStatus PLACED
+        }
+        incr changed
       }
     }
-    if {$next eq "" || [$db findMaster $next] eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$worst > $::env(CTS_SLEW_TARGET)} {
-      $driver swapMaster [$db findMaster $next]
-      if {[$driver getPlacementStatus] eq "FIRM"} {
-        $driver setPlacementStatus PLACED
-      }
-      incr changed
+    incr upsized $changed
+    estimate_parasitics -placement
+    if {!$changed} {
+      break
     }
   }
-  incr upsized $changed
-  estimate_parasitics -placement
-  if {!$changed} {
-    break
-  }
+  return $upsized
 }
+set upsized [upsize_tree_drivers $block $db]
 utl::report "cts_post: $upsized clock net drivers upsized"
 
 # A net whose driver has reached the largest drive and whose loads still
@@ -785,10 +789,18 @@ foreach net [$block getNets] {
   utl::report [format "cts_post: %s split, %d of %d loads (%.1f ps) on %s" \
     [$net getName] [llength $group] [llength $loads] $worst [$copy getName]]
 }
+utl::report "cts_post: $split clock nets split"
+
+# Each copy puts a second BUFx24 input on the net that feeds its driver. In
+# release run r13 two split nets shared one feeding net, whose four BUFx24
+# inputs read 60.5 ps at SS once routed, behind the repair buffer wire31465
+# that had been sized before the split. The drivers are therefore sized
+# again once the copies are in.
 if {$split} {
   estimate_parasitics -placement
+  set resized [upsize_tree_drivers $block $db]
+  utl::report "cts_post: $resized clock net drivers upsized after the split"
 }
-utl::report "cts_post: $split clock nets split"
 
 # Gated registers against the mean once the tree is complete
 set worst {}
