@@ -111,3 +111,35 @@ signoff/pending stays, with this fourth, diagnostic attempt added.
 
 Not done: a scripted route of the upper clock nets, and any run that
 routes the signal nets round fixed clock wires.
+
+Runs cl3 and cl4: Upper Clock Nets Routed First on M6 and M7
+============================================================
+
+A fifth attempt asked whether the detailed router could route the upper
+clock nets on M6 and M7 alone first, leave out the nets that it cannot
+reach there, and so hand a smaller set to the normal routing. Both probes
+ran ``runs/probes/clock_only_route.tcl`` on release run r13's
+global-routed block (``5_1_grt.odb`` of r13, 413 upper clock nets), with
+``PROBE_DRT_LAYERS=M6-M7``. The probe now takes ``PROBE_SKIP_NETS``, a list
+of nets to leave out, and prints FAIL when the router stops.
+
+- **cl3**, all 413 nets, three threads: the router stopped in its first
+  round with 130 ``DRT-0255`` errors on 104 nets.
+- **cl4**, the 309 nets that cl3 did not name, four threads: the router
+  stopped in its first round again, with 74 errors on 62 other nets.
+
+The set of nets that the router cannot reach on M6 and M7 is therefore not
+fixed: leaving out the failed nets changes the routing of the first round
+and new nets fail. Of the 48 failing pins that cl3 named, 45 are buffer
+inputs. None of the 39 that the probe matched by name lies within 0.04 um
+of a power shape on M3 to M6, and 1,596 of the 1,704 upper-tree pins that
+did not fail lie as close to a rail's M1-M2 via as they do, so the power
+straps do not explain the failures. The probe of that was a scratch
+script outside the repository (``pins_vs_straps.tcl``), and its figures
+are not repeated by any committed script.
+
+Neither probe wrote a database, so the clock-layer check did not run on
+them. A flow built on this order (the nets that route on M6 and M7 written
+as fixed, the rest routed normally) was not tried, since the failing set
+moves from run to run. The scripted route of the stacks and upper wires
+that the diagnosis above names is still the only fix in view.

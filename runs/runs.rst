@@ -92,4 +92,7 @@ r13    a9684d6    filler     +23.1    \-    -13.8  \-        3     \-       \-  
 r13    ec33cde    sign-off   +23.1    0     -6.1   \-        1     63,927   8,803    SIGNOFF FAIL, 13 slew pins
 t2     54700e7    filler     +21.1    \-    -2.0   \-        0     \-       \-       r13 routed; pass 1, 4 unguided
 g1     \-         det. route \-       \-    \-     \-        0     \-       \-       4 unguided nets given guides
+c16    6e8ebb0    clock tree \-       \-    \-     \-        \-    \-       \-       r13 placement, 3 resized again
+cl3    \-         det. route \-       \-    \-     \-        \-    \-       \-       r13 clock first M6-M7, 104 fail
+cl4    \-         det. route \-       \-    \-     \-        \-    \-       \-       cl3's 104 left out, 62 others
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
