@@ -629,23 +629,32 @@ proc size_eco_route {pass resized marked obstacles} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+
+  # The incremental global router routes only nets that change while it
+  # runs. The repeaters and their nets are made before it starts, and in
+  # variant t2 four repeater nets whose cells stayed in their routing cells
+  # got no guides and no wire. Each net is therefore touched here. Routing
+  # them in a global_route of their own instead left the router's net table
+  # holding only those nets, and the next pass crashed in legalization
+  # (release run r14).
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] end]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   size_eco_line "routing: [llength $nets] nets routed again, [llength $marked] of them from the router's markers"
   global_route -end_incremental
 
-  # The incremental global router gave no guides to four new repeater nets
-  # in variant t2, whose cells had stayed in their routing cells, and the
-  # detailed router then left them without a wire. Such nets are routed
-  # globally on their own, which keeps every other net's guides.
   set unguided {}
   foreach net $nets {
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unguided $net
-      grt::add_net_to_route $net
+      lappend unguided [$net getName]
     }
   }
   if {[llength $unguided] > 0} {
-    size_eco_line "routing: [llength $unguided] nets without guides routed globally: [lmap net $unguided {$net getName}]"
-    global_route
+    size_eco_line "routing: [llength $unguided] nets without guides: $unguided"
   }
 
   set report $::env(REPORTS_DIR)/5_3_size_eco_drc_$pass.rpt
