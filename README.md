@@ -12,36 +12,28 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Routed PCU](doc/figures/pcu_routed.png)
 
-The picture is the routed block of release run r10 (signal wires by layer,
+The picture is the routed block of release run r14 (signal wires by layer,
 supply nets hidden; `make pictures` on that run's build folder, which also
 wrote the clock-tree and IR-drop maps in `doc/figures` and the worst-path
-excerpts in `runs/excerpts`, all of run r10 at 4ec9cd7): memory row on the
-north edge with the ring agent in its centre gap, the PHV and output pins
-along the south edge.
+excerpts in `runs/excerpts`): memory row on the north edge with the ring
+agent in its centre gap, the PHV and output pins along the south edge.
 
-**Release 1.0** is declared on commit 4ec9cd7, from release run r10
-(`runs/r10_release.rst`): one `make signoff` from an empty build folder on
-a clean clone, through every stage, the sign-off command, the project's
-checks and the hand-off views. **The block is not signed off.** The
-sign-off verdict is SIGNOFF OPEN, and two of the project's checks fail.
-The release goes on from r10, the best routed database so far, because
-each item left open has at least three recorded attempts:
+**Release 1.1** is declared on commit bbed069, from release run r14
+(`runs/r14_release.rst`). The sign-off verdict is **SIGNOFF PASS**: setup
++24.3 ps at SS with aging, hold +6.5 ps at FF, no signal pin over 80 ps,
+port-register skew 39.6 ps at SS, IR drop 1.07%, zero router markers, and
+deck DRC, LVS, equivalence, gate-level simulation, crossings, power and the
+bench passed. The filler stage of r14 ran twice in the same build folder
+(a crash fixed by 49dcf5f), and the sign-off step ran a second time after
+the pending rows under which nothing failed were removed; the record gives
+both.
 
-- Signal transition (sign-off, open): 2 pins over 80 ps at SS, 80.6 ps at
-  `place27904/A` and 80.06 ps at `_72519_/A1`, none at TT or FF.
-- Clock layers (project check, fails): 399 of 408 upper clock nets have
-  pin-access wire off M6 and M7.
-- Clock transition at every tree pin (project check, fails): 56.6 ps at SS,
-  53.6 ps at TT and 55.4 ps at FF at the clock pin of the mask gate
-  `g_program[27]`, 20 to 25 um from its driver.
-
-Everything else passed in r10: routing with zero markers, deck DRC, LVS,
-static IR drop, setup (+36.0 ps at SS with aging) and hold (+4.3 ps) at
-every corner in both modes, clocks with port-register skew (42.9 ps at SS
-against 50 ps), equivalence, gate-level simulation, crossings, power and
-the bench, and the project's aging slack, SLVT share, floorplan rules,
-scan shift and four-state reset checks. The views and their checks passed
-in the same run, and `doc/integration.rst` gives the r10 figures.
+One project check still fails, so the block is not fully closed against the
+exit criteria: clock layers, 402 of 416 upper clock nets with pin-access
+wire off M6 and M7 (five recorded attempts, `runs/r13_clock_layers.rst`).
+The other 13 project checks passed, clock transition at every tree pin
+among them (48.4 ps at SS). `doc/integration.rst` and the table below still
+give r10's figures where they do not name r14.
 
 ### RTL freeze and outline
 
