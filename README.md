@@ -57,19 +57,19 @@ Runs r08 (94b873f) and r09 (44d4352) are the two release runs before it
 |---|---|---|---|
 | Throughput | 1000 Mpps | 1000 Mpps | r10 sign-off bench |
 | Latency | 9 cycles, fixed | 9 cycles | r10 sign-off bench |
-| Setup slack at SS, 1.0 ns, with aging | >= 0 | +36.0 ps at a mask gate's enable (paths through a memory are estimates) | r10 sign-off and own check |
-| Setup slack at SS without aging | reported beside it | +69.2 ps | r10 own check |
-| Hold slack, all corners | >= 0 | +4.3 ps at FF | r10 sign-off |
-| Clock transition, sign-off | 50 ps | 37.4 ps | r10 sign-off |
-| Clock transition, every tree pin | 50 ps | 56.6 ps at SS (8 pins over), 53.6 ps at TT (6), 55.4 ps at FF (5) | r10 own check (fails) |
-| Clock skew, port registers | 50 ps | 42.9 ps at SS, 30.7 ps at TT, 24.1 ps at FF | r10 sign-off |
-| Signal transition | 80 ps | 80.6 ps at SS, 2 pins over; none at TT and FF | r10 sign-off (open) |
-| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 9 of 408 nets within the allowance | r10 own check (fails) |
-| Static IR drop | 2% per rail | 1.02% (7.2 mV) on VSS, 0.99% (6.9 mV) on VDD (macros estimated at 2.5 mW each) | r10 sign-off |
-| Routing, DRC, LVS | clean | 0 router markers, 0 shorts, no deck violation | r10 sign-off |
-| Power, workload at TT | reported | 78.4 mW, 42.6 mW of it in the macros (estimated) | r10 sign-off |
-| Cells | about 50,000 | 47,261 synthesized, 63,074 placed and routed | r10 sign-off |
-| SLVT share | at most 28% | 9.1% | r10 own check |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +24.3 ps at `u_reset.ring_both_history[2]` (paths through a memory are estimates) | r14 sign-off and own check |
+| Setup slack at SS without aging | reported beside it | +42.4 ps | r14 own check |
+| Hold slack, all corners | >= 0 | +6.5 ps at FF | r14 sign-off |
+| Clock transition, sign-off | 50 ps | 32.5 ps | r14 sign-off |
+| Clock transition, every tree pin | 50 ps | 48.4 ps at SS, 44.8 ps at TT and FF | r14 own check |
+| Clock skew, port registers | 50 ps | 39.6 ps at SS, 27.9 ps at TT, 21.7 ps at FF | r14 sign-off |
+| Signal transition | 80 ps | 78.2 ps at SS, 69.8 ps at FF, no pin over | r14 sign-off |
+| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 14 of 416 nets within the allowance | r14 own check (fails) |
+| Static IR drop | 2% per rail | 1.07% (7.5 mV), macros estimated at 2.5 mW each | r14 sign-off |
+| Routing, DRC, LVS | clean | 0 router markers, no deck violation | r14 sign-off |
+| Power, workload at TT | reported | 78.6 mW, 42.6 mW of it in the macros (estimated) | r14 sign-off |
+| Cells | about 50,000 | 47,261 synthesized, 63,490 placed and routed | r14 sign-off |
+| SLVT share | at most 28% | 9.0% | r14 own check |
 | Starting utilization | 48% | 48.0% | r10 floorplan rules |
 | Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r10 sign-off |
 | Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r10 own checks |
