@@ -95,4 +95,9 @@ g1     \-         det. route \-       \-    \-     \-        0     \-       \-  
 c16    6e8ebb0    clock tree \-       \-    \-     \-        \-    \-       \-       r13 placement, 3 resized again
 cl3    \-         det. route \-       \-    \-     \-        \-    \-       \-       r13 clock first M6-M7, 104 fail
 cl4    \-         det. route \-       \-    \-     \-        \-    \-       \-       cl3's 104 left out, 62 others
+r14    6e8ebb0    global rt. +15.2    \-    +3.0   \-        \-    65,856   \-       release run, 611 hold buffers
+r14    6e8ebb0    det. route \-       \-    \-     \-        0     \-       \-       zero markers
+r14    6e8ebb0    filler     \-       \-    \-     \-        0     \-       \-       crash in pass 2 (addDirtyNet)
+r14    49dcf5f    filler     +27.1    0     +0.4   \-        0     \-       \-       rerun, 0 pins over 80 ps
+r14    bbed069    sign-off   +24.3    0     +6.5   \-        0     63,490   8,766    SIGNOFF PASS, release 1.1
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
