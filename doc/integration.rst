@@ -22,13 +22,13 @@ The test-top figures of section 4 were measured in run r05 only and were not
 measured again in r10. Figures without a run are targets of the
 specifications and hold for every run.
 
-The block is not signed off. The sign-off verdict of run r10 is SIGNOFF
-OPEN. Sign-off passed 27 checks and left the electrical check open, because
-two signal pins exceed the 80 ps transition limit at SS in both modes
-(``place27904/A`` at 80.6 ps and ``_72519_/A1`` at 80.1 ps). The project's
-own checks of clock layers and of clock transition at every tree pin fail as
-well. Run r10 is the best routed database so far. Its results are listed
-below (run r10).
+Release run r14 (commit bbed069, release 1.1) gave SIGNOFF PASS: setup
++24.3 ps at SS with aging, hold +6.5 ps at FF, no signal pin over 80 ps,
+port-register skew 39.6 ps at SS for ``core_clk``, IR drop 1.07% (an
+estimate), and zero router markers (run r14). The project's clock-layer
+check still fails, with 402 of 416 upper clock nets off M6 and M7 (run
+r14). The table and sections below were measured on run r10 and were not
+measured again on r14 (run r10).
 
 ================================ ======== =============== ============================== ======
 Check                            Run by   Limit           Result                         Status
