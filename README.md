@@ -84,110 +84,38 @@ self-checking testbench with all review cases; full-size RTL, frozen;
 constraints by mode; floorplan, pin order, power grid, scan chains,
 placement, clock trees, global routing without overflow, detailed routing
 to zero markers, setup and transition repair on the routed block, filler
-and GDS; routing, deck DRC, LVS trace and static IR drop in sign-off; setup
-and hold at every corner in both modes with the aging derate, clocks with
-port-register skew, equivalence of the routed netlist, gate-level
-simulation, crossings, power and the outline goal; SLVT share, aging slack,
-floorplan rules, scan shift and four-state reset simulations with their bad
-inputs; the hand-off views with their checks; the release run from an
-empty build folder through every stage, sign-off, the project's checks and
-the views (r10).
+and GDS; SIGNOFF PASS in release run r14 (bbed069, `runs/r14_release.rst`):
+routing, deck DRC, LVS trace, static IR drop, setup and hold at every corner
+in both modes with the aging derate, signal transition, clocks with
+port-register skew, equivalence, gate-level simulation, crossings, power
+and the bench; the project's SLVT share, aging slack, clock transition at
+every tree pin, floorplan rules, scan shift and four-state reset checks
+with their bad inputs (r14); the hand-off views with their checks (r14).
 
-Open (rows of `signoff/pending`, each with its records):
+Open (the one row of `signoff/pending`):
 
-- Routing and hold at FF (release run r13 only, both passed in r10): one
-  M3 spacing marker at memory `u_table_b` and -6.1 ps of hold at FF, both
-  left by the routed-block repair. The fixes of 54700e7 ran on r13's
-  routed block through the repair's first pass (variant t2) and have not
-  reached sign-off (`runs/r13_release.rst`).
+- Clock layers (project check, fails): 402 of 416 upper clock nets have
+  pin-access wire off M6 and M7 in r14. Five attempts are recorded
+  (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`,
+  `runs/r09_clock_routing.rst`, `runs/r13_clock_layers.rst`). The detailed
+  router joins close pins and jogs at pin access below M6 even with no
+  signal net in the block (cl1), leaves nets unrouted when held to M6 and
+  M7 (cl2), and fails on a moving set of nets when the clock nets are
+  routed first on M6 and M7 (cl3, cl4). A scripted via-stack and M6/M7
+  route, kept fixed, is the fix in view and has not been written.
 
-- Signal transition: 2 pins at SS in r10, 0.6 ps and 0.06 ps over 80 ps,
-  on nets that the first form of the routed-block repair read under its
-  76 ps limit. The repair's second pass on a new extraction (39973c6, after
-  r10) ran in release run r11 and left 11 pins at SS on drivers at their
-  largest drive and on wire-bound buffers, which need repeaters rather
-  than larger drives (`runs/r11_release.rst`). Ten attempts are recorded.
-  Repeaters on such nets ran in r13, whose 13 pins are all on one net that
-  the repair left alone (`runs/r13_release.rst`).
-- Clock layers: pin-access wire below M6 on 399 of 408 upper clock nets in
-  r10. Three attempts reached a routed block, the last with padding around
-  every upper-tree cell (pad8, 407 of 414), which showed that neighbouring
-  cells do not cause the steps (`runs/r09_clock_routing.rst`). A fourth,
-  diagnostic attempt routed r12's 419 upper clock nets with no signal net
-  in the block: 399 still fail, so the detailed router itself joins close
-  pins and jogs at pin access below M6. Held to M6 and M7, it leaves 115
-  nets unrouted, since it builds no via stack below its bottom layer
-  (runs cl1 and cl2, `runs/r13_clock_layers.rst`).
-- Clock transition at every tree pin: 56.6 ps at SS in r10 at a mask gate
-  20 to 25 um from its driver, which the routed-block repair took one
-  drive up. Upsizing to the largest drive (BUFx24) and double width on M6
-  and M7 were tried on r09's routed database; the wider net read worse
-  (`runs/r10_route_eco.rst`). r11 passed this check on its own placement.
-  r13 read 60.5 ps at SS at the input of `clkbuf_5_18__f_core_clk_regs`,
-  on a net that carries four BUFx24 inputs since the tree stage split two
-  leaf nets onto copies of their drivers. Its driver is a repair buffer
-  that global routing put in the tree.
+Earlier release runs and what they decided: r10 (release 1.0, SIGNOFF
+OPEN, `runs/r10_release.rst`), r11 (port skew and transition misses,
+`runs/r11_release.rst`), r12 (unrouted repeaters, `runs/r12_release.rst`)
+and r13 (repair misses at a memory edge and in the clock tree,
+`runs/r13_release.rst`). Their fixes are in r14.
 
-Release run r11 (`runs/r11_release.rst`) ran the two-pass routed-block
-repair from an empty build folder on 5922ea2; its filler stage stopped on a
-net-name lookup, which e1233e9 fixed, and the same command then ran again
-from the filler stage on. Its verdict is SIGNOFF FAIL: port-register skew
-at SS read 67.9 ps (five PHV input registers on a leaf of five registers,
-56 um from its branch buffer, one more than the outlying-leaf step took),
-and 11 signal pins at SS (87.1 ps), 2 at TT and 3 at FF were over 80 ps,
-on drivers at their largest drive and on wire-bound buffers. Setup
-(+19.5 ps at SS with aging), hold (+4.2 ps), routing, DRC, LVS and IR drop
-(1.15%) passed. Of the project's checks (13 passed, 1 failed), clock transition
-at every tree pin passed in r11 (43.9 ps at SS, with the tree stage of
-5922ea2 on r11's placement), and clock layers failed (396 of 407 nets).
-The views and their checks passed. No release is declared from r11;
-release 1.0 on r10 stands.
-
-Release run r12 (`runs/r12_release.rst`) started from an empty build folder
-on ec8a1c9 and reached a routed block with zero markers, no global-route
-overflow and setup at +21.1 ps in the filler stage's extraction. Its filler
-stage stopped three times (FLW-0961) on repeater nets that the detailed
-router left without a wire, and no sign-off run reached r12.
-
-Release run r13 (`runs/r13_release.rst`) built the block from an empty
-build folder on a9684d6, with the filler-stage changes that answer r12's
-stops. Its verdict is SIGNOFF FAIL, on misses that the routed-block repair
-made:
-
-- Routing: one M3 spacing marker at the lower edge of memory `u_table_b`,
-  on the input net of a repeater whose point lay on the memory.
-- Hold at FF: -6.1 ps on 30 endpoints, after two resizes of a repair
-  buffer inside the core clock tree (`wire31465`, to BUFx24). Its output
-  net read 60.5 ps at SS at the input of `clkbuf_5_18__f_core_clk_regs`,
-  which fails the project's clock transition check.
-- Signal transition (open): 13 pins over 80 ps (91.5 ps at SS), all loads
-  of one net that the repair left alone for its far loads' setup slack.
-
-Port-register skew passed at 32.2 ps at SS, with r11's outlying leaf
-moved by the outlying-leaf step of 8ed27b3, and its pending row is gone.
-Setup at SS with aging read +23.1 ps (54.8 ps without aging), IR drop
-1.06%, and deck DRC, LVS, equivalence and gate-level simulation passed.
-The floorplan rules failed chains/ends on a walk bound that 17 buffers
-before `scan_out[2]` exceeded. 8148a34 removes the bound, and the rules
-then pass on r13's block. No release is declared from r13, and release
-1.0 on r10 stands.
-
-Work after r13, not yet in a release run (`runs/r13_release.rst`):
-
-- The routed-block repair moves a repeater's point off the memories and
-  their 2 um margin, undoes clock-driver resizes together when the worst
-  hold falls under the margin, and writes the database as soon as a net
-  without a wire is found (54700e7).
-- Its repeater setup-slack floor is 30 ps instead of 40 ps (3916ae8),
-  against r13's 13 transition misses.
-- On r13's routed block (variant t2) the first two fixes undid three
-  clock-driver resizes that took hold from -2.0 to -5.0 ps and left zero
-  markers after the first pass. Four repeater nets had no wire, and the
-  kept database showed that they had no global-route guides. A net that the
-  repair routes again and that the incremental global router leaves
-  without guides is now routed globally on its own. A probe gave the four
-  nets guides that way, kept every other net's guides, and its detailed
-  router then routed them with zero markers (run g1).
+Weaknesses found and left: in r14 one new repeater net got no global-route
+guides even when touched inside the incremental session, and the repair
+took the repeater out again (cause not known); the scan-trace helper
+`flow/scripts/scan_trace.tcl` still stops after 16 buffer levels between
+chain elements; the detailed sections of `doc/integration.rst` keep r10's
+figures.
 
 ## Building and testing
 
