@@ -46,10 +46,13 @@ um. The locked limits hold the die area as a goal (`die_area_um2` at most
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`). Run r10
-is the release run from an empty build folder at 4ec9cd7
-(`runs/r10_release.rst`, its sign-off record in `runs/signoff_r10.csv` and
+Each figure names the run that produced it (records in `runs/`). Run r14
+is the release run of release 1.1 from an empty build folder (stages to
+detailed route at 6e8ebb0, filler stage on at 49dcf5f, sign-off at bbed069;
+`runs/r14_release.rst`, its sign-off record in `runs/signoff_r14.csv` and
 `runs/signoff.csv`, the project's checks and the views in the same run).
+Rows that name r10 come from release run r10 at 4ec9cd7
+(`runs/r10_release.rst`) and were not measured again.
 Runs r08 (94b873f) and r09 (44d4352) are the two release runs before it
 (`runs/r08_release.rst`, `runs/r09_release.rst`).
 
