@@ -58,8 +58,8 @@ Runs r08 (94b873f) and r09 (44d4352) are the two release runs before it
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 Mpps | 1000 Mpps | r10 sign-off bench |
-| Latency | 9 cycles, fixed | 9 cycles | r10 sign-off bench |
+| Throughput | 1000 Mpps | 1000 Mpps | r14 sign-off bench |
+| Latency | 9 cycles, fixed | 9 cycles | r14 sign-off bench |
 | Setup slack at SS, 1.0 ns, with aging | >= 0 | +24.3 ps at `u_reset.ring_both_history[2]` (paths through a memory are estimates) | r14 sign-off and own check |
 | Setup slack at SS without aging | reported beside it | +42.4 ps | r14 own check |
 | Hold slack, all corners | >= 0 | +6.5 ps at FF | r14 sign-off |
@@ -73,12 +73,12 @@ Runs r08 (94b873f) and r09 (44d4352) are the two release runs before it
 | Power, workload at TT | reported | 78.6 mW, 42.6 mW of it in the macros (estimated) | r14 sign-off |
 | Cells | about 50,000 | 47,261 synthesized, 63,490 placed and routed | r14 sign-off |
 | SLVT share | at most 28% | 9.0% | r14 own check |
-| Starting utilization | 48% | 48.0% | r10 floorplan rules |
-| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r10 sign-off |
-| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r10 own checks |
-| Four-state reset | no unknown output after reset | passes | r10 own check |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r10 sign-off |
-| Coverage | 90% lines and branches | 100% and 100% | r10 sign-off |
+| Starting utilization | 48% | 48.0% | r14 floorplan rules |
+| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r14 sign-off |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r14 own checks |
+| Four-state reset | no unknown output after reset | passes | r14 own check |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r14 sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | r14 sign-off |
 
 ## Closed and open
 
