@@ -54,7 +54,7 @@ PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.
 CTS_INPUTS       := $(RESULTS)/3_place.done flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/hold_repair.tcl \
                     flow/scripts/cts_post.tcl flow/scripts/scan_trace.tcl
 GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl flow/scripts/hold_repair.tcl
-ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done
+ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done flow/scripts/clock_route.tcl flow/checks/clock_tree.tcl
 FILL_INPUTS      := $(RESULTS)/5_2_route.done flow/scripts/fill_pre.tcl flow/scripts/route_vt_eco.tcl \
                     flow/scripts/route_size_eco.tcl \
                     flow/scripts/net_names.tcl
@@ -146,12 +146,27 @@ $(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
 	grep -qE '^[0-9]+$$' $(RESULTS)/5_1_grt.overflow
 	cp $< $@
 
-# Detailed routing, only from a global route without overflow. The round
-# limit guards the run time: with the strap keep-outs the router fell to
-# 3,115 markers after its fourth round (run r06), against 6,204 in r05.
+# Detailed routing, only from a global route without overflow. The upper
+# clock nets are routed first, in sessions of their own (the router reads a
+# block's terminals once a session), and the flow's detailed routing then
+# starts from their database in results/.../clock_route
+# (flow/scripts/clock_route.tcl). The round limit guards the run time: with
+# the strap keep-outs the router fell to 3,115 markers after its fourth
+# round (run r06), against 6,204 in r05.
+CLOCK_ROUTE := $(RESULTS)/clock_route
+
 $(RESULTS)/5_2_route.done: $(RESULTS)/5_2_route.inputs
 	test "$$(cat $(RESULTS)/5_1_grt.overflow)" = 0
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route
+	rm -rf $(CLOCK_ROUTE)
+	for pass in access stacks upper merge; do \
+	  CLOCK_ROUTE_PASS=$$pass $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_route.tcl \
+	    RUN_LOG_NAME_STEM=5_2_clock_$$pass || exit 1; \
+	done
+	grep -h 'clock_route:' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_*.log | grep -v '^clock_route:   '
+	grep -q 'clock_route: merged' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_merge.log
+	test -s $(CLOCK_ROUTE)/5_1_grt.odb
+	$(ORFS) RESULTS_DIR=$(CURDIR)/$(CLOCK_ROUTE) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route
+	mv $(CLOCK_ROUTE)/5_2_route.odb $(RESULTS)/5_2_route.odb
 	cp $< $@
 
 # Filler cells

@@ -1,0 +1,545 @@
+# ============================================================================
+# clock_route.tcl  Upper clock nets routed on M6 and M7 before the signals
+# ============================================================================
+# Run by the Makefile's route stage before the flow's detailed routing,
+# once for each pass in CLOCK_ROUTE_PASS, each in a session of its own,
+# since the detailed router reads a block's terminals only once a session.
+# Every clock net above the leaves must run on M6 and M7, with only a via
+# stack down to each cell pin (PCU Design Specification, section 9.1).
+# Routed with the signals, the detailed router joins close pins and reaches
+# access points on M2 to M5 instead (runs/r13_clock_layers.rst), and held to
+# M6 and M7 it builds no stack below them. So the upper nets are routed
+# first, by the same router, and written as fixed wire, which the flow's
+# detailed routing keeps and routes the signals around:
+#
+#   access  The router's access points of every pin.
+#   stacks  Each pin of an upper net goes to a net of its own whose other
+#           terminal is a pad on M6, on the M6 track and M5 column nearest
+#           the pin's access point that are clear of the supply straps and
+#           of other pads. The router joins pin and pad on M2 to M6. Each
+#           stack is then kept as a wire without a net, and its M6 shapes
+#           become a terminal of the upper net.
+#   upper   Each upper net, its pins replaced by those terminals, is routed
+#           on M6 and M7 alone, with its double spacing rule.
+#   merge   Each upper net gets its pads (as fixed M6 wire, first, so that
+#           the router reads the whole net as fixed), its upper wire, its
+#           stacks and its pins back, and every other net its guides back.
+#
+# Databases and lists go to RESULTS_DIR/clock_route; the merge writes
+# 5_1_grt.odb there for the flow's detailed routing. Figures go to the log
+# as "clock_route:" lines, and a failed pass stops the stage.
+
+set cr_dir   [file dirname [file normalize [info script]]]
+source [file join $cr_dir .. checks clock_tree.tcl]
+
+set cr_work  [file join $::env(RESULTS_DIR) clock_route]
+file mkdir $cr_work
+
+# Pads: an M6 track-wide box along the track, longer than the layer's
+# minimum area needs (0.0021875 um2 at 0.032 um is 0.068 um)
+set ::cr_pad_half   40
+set ::cr_pad_width  32
+# Clearance of a pad from another net's pad end to end along a track, and
+# from a supply shape on M6 (twice the layer's end-of-line spacing)
+set ::cr_pad_gap    72
+# Clearance of a stack's M5 column from a supply strap on M5 (the strap's
+# width-table spacing of 0.072 um, plus half a wire)
+set ::cr_m5_gap     84
+# Search window round a pin for the pad, and the wider one for a pin under
+# a supply strap on M5
+set ::cr_reach_x    {240 640}
+set ::cr_reach_y    160
+
+proc cr_report {text} {
+  utl::report "clock_route: $text"
+}
+
+proc cr_fail {text} {
+  utl::error FLW 931 "clock_route: $text"
+}
+
+# Track pattern of a layer as {origin pitch count}, in database units
+proc cr_tracks {layer axis} {
+  set grid [$::cr_block findTrackGrid [$::cr_tech findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  }
+  return [list $origin $pitch $count]
+}
+
+# Tracks within reach of a coordinate, nearest first
+proc cr_near {pattern centre reach} {
+  lassign $pattern origin pitch count
+  set first [expr {max(0, int(ceil(double($centre - $reach - $origin) / $pitch)))}]
+  set last  [expr {min($count - 1, int(floor(double($centre + $reach - $origin) / $pitch)))}]
+  set near {}
+  for {set i $first} {$i <= $last} {incr i} {
+    set t [expr {$origin + $i * $pitch}]
+    lappend near [list [expr {abs($t - $centre)}] $t]
+  }
+  return [lmap entry [lsort -integer -index 0 $near] {lindex $entry 1}]
+}
+
+# ----------------------------------------------------------------------------
+# Supply shapes on M5 and M6
+# ----------------------------------------------------------------------------
+
+# Boxes as {x0 y0 x1 y1}, kept in 2 um columns for the search
+proc cr_bin_add {var box} {
+  upvar #0 $var bins
+  lassign $box x0 y0 x1 y1
+  for {set b [expr {$x0 / 2000}]} {$b <= $x1 / 2000} {incr b} {
+    lappend bins($b) $box
+  }
+}
+
+proc cr_bin_hits {var box gap} {
+  upvar #0 $var bins
+  lassign $box x0 y0 x1 y1
+  for {set b [expr {($x0 - $gap) / 2000}]} {$b <= ($x1 + $gap) / 2000} {incr b} {
+    if {![info exists bins($b)]} {
+      continue
+    }
+    foreach other $bins($b) {
+      lassign $other u0 v0 u1 v1
+      if {$u0 < $x1 + $gap && $x0 < $u1 + $gap && $v0 < $y1 + $gap && $y0 < $v1 + $gap} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc cr_supply_shapes {} {
+  array unset ::cr_m5_supply
+  array unset ::cr_m6_supply
+  array set ::cr_m5_supply {}
+  array set ::cr_m6_supply {}
+  set m5 0
+  set m6 0
+  foreach net [$::cr_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if {"M5" in $layers} {
+          cr_bin_add ::cr_m5_supply $box
+          incr m5
+        }
+        if {"M6" in $layers} {
+          cr_bin_add ::cr_m6_supply $box
+          incr m6
+        }
+      }
+    }
+  }
+  cr_report "supply shapes: $m5 on M5, $m6 on M6"
+}
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+# The pad of a pin: the nearest (M5 column, M6 track) whose pad and column
+# stay clear of the supply and whose pad of other pads, with the vertical
+# distance counted double, since the stack reaches along the pin on M1.
+proc cr_place_pad {iterm} {
+  set points [cr_access_points $iterm]
+  foreach reach $::cr_reach_x {
+    set placed [cr_place_pad_within $points $reach]
+    if {$placed ne ""} {
+      return $placed
+    }
+  }
+  return ""
+}
+
+# The pin's preferred access points of the detailed router (pass access),
+# in block coordinates; the pin's centre where it has none
+proc cr_access_points {iterm} {
+  set inst   [$iterm getInst]
+  set bbox   [$inst getBBox]
+  set points {}
+  foreach access [$iterm getPrefAccessPoints] {
+    # The router keeps an access point in the oriented instance, from its
+    # lower left corner
+    lassign [$access getPoint] x y
+    set point [list [expr {[$bbox xMin] + $x}] [expr {[$bbox yMin] + $y}]]
+    set box   [$iterm getBBox]
+    if {[lindex $point 0] < [$box xMin] || [lindex $point 0] > [$box xMax] ||
+        [lindex $point 1] < [$box yMin] || [lindex $point 1] > [$box yMax]} {
+      cr_fail "access point $point off [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {$point ni $points} {
+      lappend points $point
+    }
+  }
+  if {[llength $points] == 0} {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr ::cr_no_access
+  }
+  return [lrange $points 0 3]
+}
+
+proc cr_place_pad_within {points reach} {
+  set candidates {}
+  set rank 0
+  foreach point $points {
+    lassign $point cx cy
+    foreach x [cr_near $::cr_m5_tracks $cx $reach] {
+      foreach y [cr_near $::cr_m6_tracks $cy $::cr_reach_y] {
+        lappend candidates [list [expr {abs($x - $cx) * 2 + abs($y - $cy) + $rank * 8}] $x $y $cx $cy]
+      }
+    }
+    incr rank
+  }
+  foreach entry [lsort -integer -index 0 $candidates] {
+    lassign $entry cost x y cx cy
+    set half [expr {$::cr_pad_width / 2}]
+    set pad  [list [expr {$x - $::cr_pad_half}] [expr {$y - $half}] [expr {$x + $::cr_pad_half}] [expr {$y + $half}]]
+    if {[cr_bin_hits ::cr_m6_supply $pad $::cr_pad_gap]} {
+      continue
+    }
+    set column [list [expr {$x - 12}] [expr {min($y, $cy) - 60}] [expr {$x + 12}] [expr {max($y, $cy) + 60}]]
+    if {[cr_bin_hits ::cr_m5_supply $column $::cr_m5_gap]} {
+      continue
+    }
+    # Pads on the same track keep the end gap, on the next track they may
+    # sit side by side
+    set along [list [lindex $pad 0] [expr {$y - 1}] [lindex $pad 2] [expr {$y + 1}]]
+    if {[cr_bin_hits ::cr_pads $along $::cr_pad_gap]} {
+      continue
+    }
+    cr_bin_add ::cr_pads $along
+    return [list $pad [expr {abs($x - $cx)}] [expr {abs($y - $cy)}]]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Wire shapes
+# ----------------------------------------------------------------------------
+
+# Shapes of a wire as {layer x0 y0 x1 y1 is_via}, a via as the boxes of
+# its metal layers
+proc cr_wire_shapes {wire} {
+  set shapes   {}
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+        continue
+      }
+      set point [$piece cget -point]
+      set via   [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] \
+            [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] 1]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Longest wire shape below M6, in um, vias left out as in the clock layer
+# check (its longer side)
+proc cr_lower_length {wire} {
+  set worst 0
+  foreach shape [cr_wire_shapes $wire] {
+    lassign $shape layer x0 y0 x1 y1 is_via
+    if {!$is_via && $layer ni {M6 M7}} {
+      set worst [expr {max($worst, $x1 - $x0, $y1 - $y0)}]
+    }
+  }
+  return [expr {double($worst) / $::cr_dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Routing passes
+# ----------------------------------------------------------------------------
+
+proc cr_route {nets layers label} {
+  foreach net [$::cr_block getNets] {
+    $net clearGuides
+  }
+  foreach net $nets {
+    grt::add_net_to_route $net
+  }
+  set_routing_layers -signal $layers -clock $layers
+  global_route -verbose
+  set report [file join $::cr_work $label.drc.rpt]
+  if {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
+    cr_fail "$label: detailed route stopped: $message"
+  }
+  set markers 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  set unrouted 0
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  cr_report "$label: [llength $nets] nets on $layers, $markers markers, $unrouted without wire"
+  if {$unrouted > 0} {
+    cr_fail "$label: $unrouted nets without wire"
+  }
+  return $markers
+}
+
+# ----------------------------------------------------------------------------
+# Pass 1: stacks
+# ----------------------------------------------------------------------------
+
+# Pass 0: the router's access points of every pin, in a session of its
+# own, since the router reads the block's terminals only once a session
+proc cr_pass_access {} {
+  read_db [file join $::env(RESULTS_DIR) 5_1_grt.odb]
+  cr_init
+  pin_access
+  write_db [file join $::cr_work access.odb]
+}
+
+proc cr_pass_stacks {} {
+  read_db [file join $::cr_work access.odb]
+  cr_init
+  set upper {}
+  foreach entry [clock_tree_nets $::cr_block] {
+    lassign $entry port net drives_tree
+    if {$drives_tree} {
+      lappend upper $net
+    }
+  }
+  if {[llength $upper] == 0} {
+    cr_fail "no clock net above the leaves"
+  }
+  set ::cr_m5_tracks [cr_tracks M5 x]
+  set ::cr_m6_tracks [cr_tracks M6 y]
+  cr_supply_shapes
+  array set ::cr_pads {}
+  set ::cr_no_access 0
+  write_guides [file join $::cr_work signal.guide]
+
+  # A net for each pin, from the pin to its pad
+  set pins  {}
+  set stubs {}
+  set far   0
+  set index 0
+  foreach net $upper {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set placed [cr_place_pad $iterm]
+      if {$placed eq ""} {
+        cr_fail "no pad within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lassign $placed pad dx dy
+      if {$dx > 60} {
+        incr far
+      }
+      set name  "clock_route_stub_$index"
+      set stub  [odb::dbNet_create $::cr_block $name]
+      $iterm disconnect
+      $iterm connect $stub
+      set bterm [odb::dbBTerm_create $stub $name]
+      $bterm setIoType INPUT
+      set bpin  [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $::cr_m6 {*}$pad
+      $bpin setPlacementStatus FIRM
+      lappend pins  [list $net $iterm $stub $bterm $pad]
+      lappend stubs $stub
+      incr index
+    }
+  }
+  cr_report "[llength $upper] upper nets, [llength $pins] pins, $far pads over 0.060 um aside,\
+    $::cr_no_access pins without access points"
+  cr_route $stubs M2-M6 stacks
+
+  # Each stack is kept as a wire without a net, which neither router reads,
+  # and its M6 shapes become a pin of the upper net
+  set handle [open [file join $::cr_work pins.tsv] w]
+  set worst  0.0
+  set long   0
+  set index  0
+  foreach entry $pins {
+    lassign $entry net iterm stub bterm pad
+    set wire   [$stub getWire]
+    set length [cr_lower_length $wire]
+    set worst  [expr {max($worst, $length)}]
+    if {$length > 0.110} {
+      incr long
+      cr_report [format "  stack %-40s %.3f um below M6" \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $length]
+    }
+    set top [list $pad]
+    foreach shape [cr_wire_shapes $wire] {
+      if {[lindex $shape 0] eq "M6"} {
+        lappend top [lrange $shape 1 4]
+      }
+    }
+    $wire detach
+    $iterm disconnect
+    odb::dbBTerm_destroy $bterm
+    odb::dbNet_destroy $stub
+    set name  "clock_route_top_$index"
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INPUT
+    set bpin  [odb::dbBPin_create $bterm]
+    foreach box $top {
+      odb::dbBox_create $bpin $::cr_m6 {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+    puts $handle [join [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$wire getId] $name {*}$pad] "\t"]
+    incr index
+  }
+  close $handle
+  cr_report [format "stacks: longest wire below M6 %.3f um, %d stacks over 0.110 um" $worst $long]
+  set handle [open [file join $::cr_work upper.txt] w]
+  puts $handle [join [lmap net $upper {$net getName}] "\n"]
+  close $handle
+  write_db [file join $::cr_work stacks.odb]
+}
+
+# ----------------------------------------------------------------------------
+# Pass 2: upper wire
+# ----------------------------------------------------------------------------
+
+proc cr_upper_nets {} {
+  set handle [open [file join $::cr_work upper.txt]]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lmap name $names {$::cr_block findNet $name}]
+}
+
+proc cr_pass_upper {} {
+  read_db [file join $::cr_work stacks.odb]
+  cr_init
+  cr_route [cr_upper_nets] M6-M7 upper
+  write_db [file join $::cr_work upper.odb]
+}
+
+# ----------------------------------------------------------------------------
+# Pass 3: merge
+# ----------------------------------------------------------------------------
+
+proc cr_pass_merge {} {
+  read_db [file join $::cr_work upper.odb]
+  cr_init
+  set upper [cr_upper_nets]
+  set handle [open [file join $::cr_work pins.tsv]]
+  set pins [lmap line [split [string trim [read $handle]] "\n"] {split $line "\t"}]
+  close $handle
+
+  set upper_wire [dict create]
+  foreach net $upper {
+    set wire [$net getWire]
+    $wire detach
+    dict set upper_wire [$net getName] $wire
+  }
+  foreach entry $pins {
+    lassign $entry net_name inst_name pin_name wire_id top_name
+    odb::dbBTerm_destroy [$::cr_block findBTerm $top_name]
+  }
+
+  # Pads first, as fixed wire: the router reads the wire type of a net's
+  # first path for the whole net
+  set half [expr {$::cr_pad_width / 2}]
+  foreach net $upper {
+    set wire    [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach entry $pins {
+      lassign $entry net_name inst_name pin_name wire_id top_name x0 y0 x1 y1
+      if {$net_name ne [$net getName]} {
+        continue
+      }
+      set y [expr {($y0 + $y1) / 2}]
+      $encoder newPath $::cr_m6 FIXED
+      $encoder addPoint [expr {$x0 + $half}] $y
+      $encoder addPoint [expr {$x1 - $half}] $y
+    }
+    $encoder end
+    set routed [dict get $upper_wire [$net getName]]
+    $wire append $routed
+    odb::dbWire_destroy $routed
+  }
+  foreach entry $pins {
+    lassign $entry net_name inst_name pin_name wire_id
+    set net   [$::cr_block findNet $net_name]
+    set stack [odb::dbWire_getWire $::cr_block $wire_id]
+    [$net getWire] append $stack
+    odb::dbWire_destroy $stack
+    [[$::cr_block findInst $inst_name] findITerm $pin_name] connect $net
+  }
+
+  # Guides of the other nets back
+  foreach net [$::cr_block getNets] {
+    $net clearGuides
+  }
+  read_guides [file join $::cr_work signal.guide]
+
+  set failed 0
+  set fixed  0
+  foreach net $upper {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    $decoder next
+    if {[$decoder getWireType] eq "FIXED"} {
+      incr fixed
+    }
+    if {[cr_lower_length [$net getWire]] > 0.110} {
+      incr failed
+    }
+  }
+  cr_report "merged: $fixed of [llength $upper] upper nets fixed, $failed with wire below M6 over 0.110 um"
+  if {$fixed != [llength $upper]} {
+    cr_fail "[expr {[llength $upper] - $fixed}] upper nets not fixed"
+  }
+  write_db [file join $::cr_work 5_1_grt.odb]
+  file copy -force [file join $::env(RESULTS_DIR) 5_1_grt.sdc] [file join $::cr_work 5_1_grt.sdc]
+}
+
+proc cr_init {} {
+  set ::cr_block [ord::get_db_block]
+  set ::cr_tech  [ord::get_db_tech]
+  set ::cr_dbu   [$::cr_block getDbUnitsPerMicron]
+  set ::cr_m6    [$::cr_tech findLayer M6]
+  set_thread_count $::env(NUM_CORES)
+}
+
+switch -- $::env(CLOCK_ROUTE_PASS) {
+  access  { cr_pass_access }
+  stacks  { cr_pass_stacks }
+  upper   { cr_pass_upper }
+  merge   { cr_pass_merge }
+  default { cr_fail "unknown pass $::env(CLOCK_ROUTE_PASS)" }
+}
