@@ -149,7 +149,8 @@ $(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
 # Detailed routing, only from a global route without overflow. The upper
 # clock nets are routed first, in sessions of their own (the router reads a
 # block's terminals once a session), and the flow's detailed routing then
-# starts from their database in results/.../clock_route
+# starts from their database in results/.../clock_route, with the upper
+# nets as special wire that its last hook turns back into their own
 # (flow/scripts/clock_route.tcl). The round limit guards the run time: with
 # the strap keep-outs the router fell to 3,115 markers after its fourth
 # round (run r06), against 6,204 in r05.
@@ -165,7 +166,9 @@ $(RESULTS)/5_2_route.done: $(RESULTS)/5_2_route.inputs
 	grep -h 'clock_route:' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_*.log | grep -v '^clock_route:   '
 	grep -q 'clock_route: merged' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_merge.log
 	test -s $(CLOCK_ROUTE)/5_1_grt.odb
-	$(ORFS) RESULTS_DIR=$(CURDIR)/$(CLOCK_ROUTE) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route
+	CLOCK_ROUTE_PASS=restore $(ORFS) RESULTS_DIR=$(CURDIR)/$(CLOCK_ROUTE) DETAILED_ROUTE_END_ITERATION=20 \
+	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/clock_route.tcl do-5_2_route
+	grep 'clock_route: restore' $(WORK_HOME)/logs/asap7/pcu/base/5_2_route.log
 	mv $(CLOCK_ROUTE)/5_2_route.odb $(RESULTS)/5_2_route.odb
 	cp $< $@
 

@@ -24,16 +24,31 @@
 #   merge   Each upper net gets its pads (as fixed M6 wire, first, so that
 #           the router reads the whole net as fixed), its upper wire, its
 #           stacks and its pins back, and every other net its guides back.
+#           For the flow's detailed routing the merged wire is set aside as
+#           a wire without a net, and the net carries the same shapes as
+#           special wire: with a fixed or routed net in the block, the
+#           router takes its first rounds as repairs and cannot route the
+#           unrouted nets across its workers (DRT-0255 on 246 nets, variant
+#           v15 on r14's global route).
+#   restore POST_DETAIL_ROUTE_TCL of that routing: the special wire goes and
+#           each upper net gets its merged wire back.
 #
 # Databases and lists go to RESULTS_DIR/clock_route; the merge writes
 # 5_1_grt.odb there for the flow's detailed routing. Figures go to the log
 # as "clock_route:" lines, and a failed pass stops the stage.
 
-set cr_dir   [file dirname [file normalize [info script]]]
-source [file join $cr_dir .. checks clock_tree.tcl]
+# Sourced inside a procedure as a hook, so shared names take '::'
+set ::cr_dir [file dirname [file normalize [info script]]]
+source [file join $::cr_dir .. checks clock_tree.tcl]
 
-set cr_work  [file join $::env(RESULTS_DIR) clock_route]
-file mkdir $cr_work
+# The restore pass runs in the detailed routing session, whose results
+# folder is this one
+if {$::env(CLOCK_ROUTE_PASS) eq "restore"} {
+  set ::cr_work $::env(RESULTS_DIR)
+} else {
+  set ::cr_work [file join $::env(RESULTS_DIR) clock_route]
+}
+file mkdir $::cr_work
 
 # Pads: an M6 track-wide box along the track, longer than the layer's
 # minimum area needs (0.0021875 um2 at 0.032 um is 0.068 um)
@@ -524,8 +539,79 @@ proc cr_pass_merge {} {
   if {$fixed != [llength $upper]} {
     cr_fail "[expr {[llength $upper] - $fixed}] upper nets not fixed"
   }
+  # The merged wire aside, its shapes as special wire
+  set handle [open [file join $::cr_work upper_wires.tsv] w]
+  foreach net $upper {
+    set wire  [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set piece    [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set point [$piece cget -point]
+          set x     [$point getX]
+          set y     [$point getY]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        }
+        incr count
+      }
+    }
+    $wire detach
+    $net setSpecial
+    puts $handle "[$net getName]\t[$wire getId]\t$count"
+  }
+  close $handle
   write_db [file join $::cr_work 5_1_grt.odb]
   file copy -force [file join $::env(RESULTS_DIR) 5_1_grt.sdc] [file join $::cr_work 5_1_grt.sdc]
+}
+
+# ----------------------------------------------------------------------------
+# Pass 4: restore, after the flow's detailed routing
+# ----------------------------------------------------------------------------
+
+proc cr_pass_restore {} {
+  cr_init
+  set block $::cr_block
+  set handle [open [file join $::cr_work upper_wires.tsv]]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set restored 0
+  set failed   0
+  foreach line $lines {
+    lassign [split $line "\t"] net_name wire_id count
+    set net  [$block findNet $net_name]
+    set wire [odb::dbWire_getWire $block $wire_id]
+    if {$net eq "NULL" || $wire eq "NULL" || [$wire getNet] ne "NULL"} {
+      cr_fail "restore: no net or free wire for $net_name"
+    }
+    set boxes 0
+    foreach swire [$net getSWires] {
+      incr boxes [llength [$swire getWires]]
+    }
+    if {$boxes != $count} {
+      cr_fail "restore: $net_name has $boxes special shapes, $count written"
+    }
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    if {[cr_lower_length $wire] > 0.110} {
+      incr failed
+    }
+    incr restored
+  }
+  cr_report "restore: $restored upper nets back on their merged wire, $failed with wire below M6 over 0.110 um"
 }
 
 proc cr_init {} {
@@ -541,5 +627,6 @@ switch -- $::env(CLOCK_ROUTE_PASS) {
   stacks  { cr_pass_stacks }
   upper   { cr_pass_upper }
   merge   { cr_pass_merge }
+  restore { cr_pass_restore }
   default { cr_fail "unknown pass $::env(CLOCK_ROUTE_PASS)" }
 }
