@@ -148,7 +148,8 @@ $(RESULTS)/5_1_grt.done: $(RESULTS)/5_1_grt.inputs
 
 # Detailed routing, only from a global route without overflow. The upper
 # clock nets are routed first, in sessions of their own (the router reads a
-# block's terminals once a session), and the flow's detailed routing then
+# block's terminals once a session; the stacks pass runs twice, the second
+# time with each pad over the router's entry into its pin in the first), and the flow's detailed routing then
 # starts from their database in results/.../clock_route, with the upper
 # nets as special wire that its last hook turns back into their own
 # (flow/scripts/clock_route.tcl). The round limit guards the run time: with
@@ -159,12 +160,13 @@ CLOCK_ROUTE := $(RESULTS)/clock_route
 $(RESULTS)/5_2_route.done: $(RESULTS)/5_2_route.inputs
 	test "$$(cat $(RESULTS)/5_1_grt.overflow)" = 0
 	rm -rf $(CLOCK_ROUTE)
-	for pass in access stacks upper merge; do \
+	n=0; for pass in access stacks stacks upper merge; do \
+	  n=$$((n + 1)); \
 	  CLOCK_ROUTE_PASS=$$pass $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_route.tcl \
-	    RUN_LOG_NAME_STEM=5_2_clock_$$pass || exit 1; \
+	    RUN_LOG_NAME_STEM=5_2_clock_$${n}_$$pass || exit 1; \
 	done
-	grep -h 'clock_route:' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_*.log | grep -v '^clock_route:   '
-	grep -q 'clock_route: merged' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_merge.log
+	grep -h 'clock_route:' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_[1-5]_*.log | grep -v '^clock_route:   '
+	grep -q 'clock_route: merged' $(WORK_HOME)/logs/asap7/pcu/base/5_2_clock_5_merge.log
 	test -s $(CLOCK_ROUTE)/5_1_grt.odb
 	CLOCK_ROUTE_PASS=restore $(ORFS) RESULTS_DIR=$(CURDIR)/$(CLOCK_ROUTE) DETAILED_ROUTE_END_ITERATION=20 \
 	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/clock_route.tcl do-5_2_route

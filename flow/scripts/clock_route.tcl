@@ -16,7 +16,10 @@
 #   stacks  Each pin of an upper net goes to a net of its own whose other
 #           terminal is a pad on M6, on the M6 track and M5 column nearest
 #           the pin's access point that are clear of the supply straps and
-#           of other pads. The router joins pin and pad on M2 to M6. Each
+#           of other pads. The router joins pin and pad on M2 to M6. The
+#           pass runs twice: the second time each pad sits over the point
+#           where the router entered the pin in the first, since it takes
+#           other access points than its preferred ones on long pins. Each
 #           stack is then kept as a wire without a net, and its M6 shapes
 #           become a terminal of the upper net.
 #   upper   Each upper net, its pins replaced by those terminals, is routed
@@ -185,6 +188,11 @@ proc cr_access_points {iterm} {
   set inst   [$iterm getInst]
   set bbox   [$inst getBBox]
   set points {}
+  # Where the router entered the pin in the first round of this pass
+  set key "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[info exists ::cr_entered($key)]} {
+    lappend points $::cr_entered($key)
+  }
   foreach access [$iterm getPrefAccessPoints] {
     # The router keeps an access point in the oriented instance, from its
     # lower left corner
@@ -360,6 +368,17 @@ proc cr_pass_stacks {} {
   cr_supply_shapes
   array set ::cr_pads {}
   set ::cr_no_access 0
+  array unset ::cr_entered
+  set entered [file join $::cr_work entered.tsv]
+  if {[file exists $entered]} {
+    set handle [open $entered]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      lassign [split $line "\t"] key x y
+      set ::cr_entered($key) [list $x $y]
+    }
+    close $handle
+    cr_report "stacks: second round, pads over the [array size ::cr_entered] pins' entries of the first"
+  }
   write_guides [file join $::cr_work signal.guide]
 
   # A net for each pin, from the pin to its pad
@@ -397,6 +416,33 @@ proc cr_pass_stacks {} {
   cr_report "[llength $upper] upper nets, [llength $pins] pins, $far pads over 0.060 um aside,\
     $::cr_no_access pins without access points"
   cr_route $stubs M2-M6 stacks
+
+  # Where the router entered each pin, for the second
+  # round of this pass: the router takes other access points than its
+  # preferred ones where the pin is long, and then reaches the pad on M4.
+  set handle [open [file join $::cr_work entered.tsv] w]
+  foreach entry $pins {
+    lassign $entry net iterm stub bterm pad
+    # The M1 pad of its lowest via, or the M2 pad where it entered a pin's
+    # M2 shape
+    set entry ""
+    foreach layer {M1 M2} {
+      foreach shape [cr_wire_shapes [$stub getWire]] {
+        lassign $shape shape_layer x0 y0 x1 y1 is_via
+        if {$is_via && $shape_layer eq $layer} {
+          set entry [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+          break
+        }
+      }
+      if {$entry ne ""} {
+        break
+      }
+    }
+    if {$entry ne ""} {
+      puts $handle [join [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {*}$entry] "\t"]
+    }
+  }
+  close $handle
 
   # Each stack is kept as a wire without a net, which neither router reads,
   # and its M6 shapes become a pin of the upper net
@@ -521,6 +567,12 @@ proc cr_pass_merge {} {
     $net clearGuides
   }
   read_guides [file join $::cr_work signal.guide]
+  # A special net with guides stops the global router's reading of the
+  # guides (signal 11 in grt::GlobalRouter::mergeSegments, at the flow's
+  # grt::have_routes); the restore pass gives them back
+  foreach net $upper {
+    $net clearGuides
+  }
 
   set failed 0
   set fixed  0
@@ -611,6 +663,10 @@ proc cr_pass_restore {} {
     }
     incr restored
   }
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  read_guides [file join $::cr_work signal.guide]
   cr_report "restore: $restored upper nets back on their merged wire, $failed with wire below M6 over 0.110 um"
 }
 
