@@ -302,6 +302,60 @@ proc cr_lower_length {wire} {
 }
 
 # ----------------------------------------------------------------------------
+# Global routing guides
+# ----------------------------------------------------------------------------
+
+# Every guide with its via layer and flags, in the block's order. The
+# router's write_guides and read_guides lose the via layer, which the
+# detailed router reads: from such guides it found no path for 246 nets
+# (DRT-0255, variant v15b).
+proc cr_save_guides {file} {
+  set handle [open $file w]
+  set count  0
+  foreach net [$::cr_block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $handle [join [list [$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]] "\t"]
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+proc cr_load_guides {file} {
+  foreach net [$::cr_block getNets] {
+    $net clearGuides
+  }
+  set handle [open $file]
+  set lines  [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set rect   [odb::Rect]
+  set count  0
+  set last   ""
+  # A new guide goes to the head of its net's list, so the file is read
+  # backwards to keep each net's order
+  for {set i [expr {[llength $lines] - 1}]} {$i >= 0} {incr i -1} {
+    lassign [split [lindex $lines $i] "\t"] name layer via x0 y0 x1 y1 congested jumper term
+    if {$name ne $last} {
+      set net  [$::cr_block findNet $name]
+      set last $name
+      if {$net eq "NULL"} {
+        cr_fail "guides: no net $name"
+      }
+    }
+    $rect init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net [$::cr_tech findLayer $layer] [$::cr_tech findLayer $via] $rect $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+    incr count
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Routing passes
 # ----------------------------------------------------------------------------
 
@@ -379,7 +433,7 @@ proc cr_pass_stacks {} {
     close $handle
     cr_report "stacks: second round, pads over the [array size ::cr_entered] pins' entries of the first"
   }
-  write_guides [file join $::cr_work signal.guide]
+  cr_report "guides: [cr_save_guides [file join $::cr_work guides.tsv]] saved"
 
   # A net for each pin, from the pin to its pad
   set pins  {}
@@ -563,10 +617,7 @@ proc cr_pass_merge {} {
   }
 
   # Guides of the other nets back
-  foreach net [$::cr_block getNets] {
-    $net clearGuides
-  }
-  read_guides [file join $::cr_work signal.guide]
+  cr_report "guides: [cr_load_guides [file join $::cr_work guides.tsv]] read back"
   # A special net with guides stops the global router's reading of the
   # guides (signal 11 in grt::GlobalRouter::mergeSegments, at the flow's
   # grt::have_routes); the restore pass gives them back
@@ -663,10 +714,7 @@ proc cr_pass_restore {} {
     }
     incr restored
   }
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  read_guides [file join $::cr_work signal.guide]
+  cr_report "guides: [cr_load_guides [file join $::cr_work guides.tsv]] read back"
   cr_report "restore: $restored upper nets back on their merged wire, $failed with wire below M6 over 0.110 um"
 }
 
