@@ -400,6 +400,14 @@ proc cr_route {nets layers label} {
 proc cr_pass_access {} {
   read_db [file join $::env(RESULTS_DIR) 5_1_grt.odb]
   cr_init
+  # The passes' layer ranges are kept in the block, where the flow's
+  # detailed routing reads them: the flow's are noted here and set back by
+  # the merge (left at M6-M7, the routing of variants v15a and v15b found
+  # no path for 246 nets, DRT-0255)
+  set handle [open [file join $::cr_work layers.txt] w]
+  puts $handle [list [$::cr_block getMinRoutingLayer] [$::cr_block getMaxRoutingLayer] \
+    [$::cr_block getMinLayerForClock] [$::cr_block getMaxLayerForClock]]
+  close $handle
   pin_access
   write_db [file join $::cr_work access.odb]
 }
@@ -616,8 +624,16 @@ proc cr_pass_merge {} {
     [[$::cr_block findInst $inst_name] findITerm $pin_name] connect $net
   }
 
-  # Guides of the other nets back
+  # Guides of the other nets back, and the flow's layer ranges
   cr_report "guides: [cr_load_guides [file join $::cr_work guides.tsv]] read back"
+  set handle [open [file join $::cr_work layers.txt]]
+  lassign [read $handle] min max clock_min clock_max
+  close $handle
+  $::cr_block setMinRoutingLayer  $min
+  $::cr_block setMaxRoutingLayer  $max
+  $::cr_block setMinLayerForClock $clock_min
+  $::cr_block setMaxLayerForClock $clock_max
+  cr_report "layers: signal $min to $max, clock $clock_min to $clock_max, as before the passes"
   # A special net with guides stops the global router's reading of the
   # guides (signal 11 in grt::GlobalRouter::mergeSegments, at the flow's
   # grt::have_routes); the restore pass gives them back
