@@ -100,4 +100,9 @@ r14    6e8ebb0    det. route \-       \-    \-     \-        0     \-       \-  
 r14    6e8ebb0    filler     \-       \-    \-     \-        0     \-       \-       crash in pass 2 (addDirtyNet)
 r14    49dcf5f    filler     +27.1    0     +0.4   \-        0     \-       \-       rerun, 0 pins over 80 ps
 r14    bbed069    sign-off   +24.3    0     +6.5   \-        0     63,490   8,766    SIGNOFF PASS, release 1.1
+cr1    ba2dc65    clock pass \-       \-    \-     \-        0     \-       \-       r14 grt; 29 of 416 fail
+cr2    aa4ab59    clock pass \-       \-    \-     \-        0     \-       \-       two stack rounds; 21 of 416
+v15a   ba2dc65    det. route \-       \-    \-     \-        \-    \-       \-       DRT-0255, layers left M6-M7
+v15b   4d9503b    det. route \-       \-    \-     \-        \-    \-       \-       same; special wire, stopped
+v15c   4f549fb    det. route \-       \-    \-     \-        0     \-       \-       kept clock wire; 29 of 416
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -30,7 +30,11 @@ both.
 
 One project check still fails, so the block is not fully closed against the
 exit criteria: clock layers, 402 of 416 upper clock nets with pin-access
-wire off M6 and M7 (five recorded attempts, `runs/r13_clock_layers.rst`).
+wire off M6 and M7 in r14 (five recorded attempts,
+`runs/r13_clock_layers.rst`). Since ba2dc65 the route stage routes the
+upper clock nets first and keeps them fixed (`flow/scripts/clock_route.tcl`,
+sixth attempt, `runs/r15_clock_route.rst`); release 1.1 predates it, and no
+release run has been made with it.
 The other 13 project checks passed, clock transition at every tree pin
 among them (48.4 ps at SS). `doc/integration.rst` and the table below still
 give r10's figures where they do not name r14.
@@ -104,8 +108,15 @@ Open (the one row of `signoff/pending`):
   router joins close pins and jogs at pin access below M6 even with no
   signal net in the block (cl1), leaves nets unrouted when held to M6 and
   M7 (cl2), and fails on a moving set of nets when the clock nets are
-  routed first on M6 and M7 (cl3, cl4). A scripted via-stack and M6/M7
-  route, kept fixed, is the fix in view and has not been written.
+  routed first on M6 and M7 (cl3, cl4). The sixth attempt
+  (`runs/r15_clock_route.rst`) is in the route stage since ba2dc65: the
+  same router, in passes of its own, builds a via stack from each pin to an
+  M6 pad and the M6/M7 wire between the pads, and the flow's detailed
+  routing keeps that wire. On r14's global route it leaves 21 of 416 nets
+  failing, from the two clock root buffers under an M5 strap pair and from
+  the router's entry at long clock-gate pins.
+  Variant v15c on r14's global route routed in detail with that wire kept,
+  with zero markers; its later stages and sign-off have not run.
 
 Earlier release runs and what they decided: r10 (release 1.0, SIGNOFF
 OPEN, `runs/r10_release.rst`), r11 (port skew and transition misses,
@@ -140,7 +151,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | flow stages in `build/pcu`, each redone only when its inputs' content changes |
-| `make cts`, `make global-route`, `make route`, `make finish` | later flow stages; detailed routing starts only from a global route without overflow |
+| `make cts`, `make global-route`, `make route`, `make finish` | later flow stages; detailed routing starts only from a global route without overflow, after the clock passes of `flow/scripts/clock_route.tcl` (upper clock nets routed first and kept) |
 | `make place-report`, `make global-route-report` | slack at SS with and without aging, clock transition, skew, channel density, worst paths |
 | `make ci-place` | flow through global placement, checks and early sign-off |
 | `make check-floorplan` | floorplan, pin, macro and scan rules of the placed block |
