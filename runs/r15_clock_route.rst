@@ -46,7 +46,11 @@ Probes on release run r14's global route
 The passes ran ``flow/scripts/clock_route.tcl`` at the commits named in
 the table, pass by pass, on a copy of r14's ``5_1_grt.odb`` with six to
 eight threads, from a scratch wrapper; ``runs/probes/clock_route_passes.sh``
-is the same wrapper, committed afterwards and not itself run on the block.
+is the same wrapper, committed afterwards. Run on r14's block at 4f549fb
+(its default then ran one stacks pass, not the route stage's two), it gave
+35 stacks over 0.110 um, zero markers in each pass, the 685,122 guides read
+back, the layer ranges set back to signal 2 to 7 and clock 6 to 7, and 29
+of 416 nets over the allowance, as cr1.
 The clock layer check ran on the merged database, before any signal
 routing.
 

@@ -7,7 +7,8 @@
 # does, without the flow's detailed routing after it.
 #   PROBE_DIR      folder holding 5_1_grt.odb and 5_1_grt.sdc (written to)
 #   PROBE_THREADS  threads of each session
-#   PROBE_PASSES   passes to run (default: access stacks upper merge)
+#   PROBE_PASSES   passes to run (default: access stacks stacks upper merge,
+#                  as in the Makefile's route stage)
 # Each pass logs to PROBE_DIR/clock_<pass>.log; the first failing pass ends
 # the probe with FAIL.
 
@@ -23,7 +24,7 @@ if [ ! -s "$PROBE_DIR/5_1_grt.odb" ] || [ ! -s "$PROBE_DIR/5_1_grt.sdc" ]; then
   echo "FAIL probe: no 5_1_grt.odb or 5_1_grt.sdc in $PROBE_DIR"
   exit 1
 fi
-for pass in ${PROBE_PASSES:-access stacks upper merge}; do
+for pass in ${PROBE_PASSES:-access stacks stacks upper merge}; do
   if ! RESULTS_DIR=$PROBE_DIR NUM_CORES=$PROBE_THREADS CLOCK_ROUTE_PASS=$pass \
       openroad -no_init -exit "$here/../../flow/scripts/clock_route.tcl" > "$PROBE_DIR/clock_$pass.log" 2>&1; then
     echo "FAIL probe: pass $pass, see $PROBE_DIR/clock_$pass.log"
