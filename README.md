@@ -113,10 +113,11 @@ Open (the one row of `signoff/pending`):
   same router, in passes of its own, builds a via stack from each pin to an
   M6 pad and the M6/M7 wire between the pads, and the flow's detailed
   routing keeps that wire. On r14's global route it leaves 21 of 416 nets
-  failing, from the two clock root buffers under an M5 strap pair and from
+  failing before signal routing (probe cr2, aa4ab59), from the two clock root buffers under an M5 strap pair and from
   the router's entry at long clock-gate pins.
-  Variant v15c on r14's global route routed in detail with that wire kept,
-  with zero markers; its later stages and sign-off have not run.
+  Variant v15c (route stage of 4f549fb on r14's global route, one round of
+  stacks) routed in detail with that wire kept, with zero markers, and 29
+  of 416 nets failing; its later stages and sign-off have not run.
 
 Earlier release runs and what they decided: r10 (release 1.0, SIGNOFF
 OPEN, `runs/r10_release.rst`), r11 (port skew and transition misses,
