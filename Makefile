@@ -52,7 +52,7 @@ GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tc
                     flow/scripts/scan_enable.tcl
 PLACE_INPUTS     := $(RESULTS)/3_3_place_gp.done flow/scripts/detail_place_post.tcl
 CTS_INPUTS       := $(RESULTS)/3_place.done flow/backend.mk flow/scripts/cts_pre.tcl flow/scripts/hold_repair.tcl \
-                    flow/scripts/cts_post.tcl flow/scripts/scan_trace.tcl
+                    flow/scripts/cts_post.tcl flow/scripts/scan_trace.tcl flow/checks/clock_tree.tcl
 GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl flow/scripts/hold_repair.tcl
 ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done flow/scripts/clock_route.tcl flow/checks/clock_tree.tcl
 FILL_INPUTS      := $(RESULTS)/5_2_route.done flow/scripts/fill_pre.tcl flow/scripts/route_vt_eco.tcl \

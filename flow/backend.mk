@@ -26,6 +26,11 @@ export CTS_SCAN_END_OFFSET = 20
 export CTS_OUTLIER_LOADS      = 8
 export CTS_OUTLIER_REACH      = 20
 export CTS_OUTLIER_LEAF_LOADS = 20
+# Clearance of the upper clock pins from the M5 straps, and the farthest
+# shift along a row that clears them (cts_post.tcl, "Tree cells clear of
+# the M5 straps", where the clearance is derived)
+export CTS_STRAP_CLEARANCE    = 0.132
+export CTS_STRAP_REACH        = 3.0
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_post.tcl
 

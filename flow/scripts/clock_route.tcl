@@ -67,6 +67,13 @@ set ::cr_m5_gap     84
 # a supply strap on M5
 set ::cr_reach_x    {240 640}
 set ::cr_reach_y    160
+# The points of a pin are tried in their order, the router's entry first:
+# a later point's cost starts above any cost within the reach. With a step
+# of 8 dbu a preferred access point 0.1 to 0.15 um from the entry won on a
+# pad over the first's entry, and the router, which entered where it had
+# before, ran 0.111 to 0.135 um on M4 at 14 pins (release run r14's global
+# route, second round; runs/r16_clock_straps.rst).
+set ::cr_rank_step  [expr {2 * [lindex $::cr_reach_x end] + $::cr_reach_y + 1}]
 
 proc cr_report {text} {
   utl::report "clock_route: $text"
@@ -222,7 +229,7 @@ proc cr_place_pad_within {points reach} {
     lassign $point cx cy
     foreach x [cr_near $::cr_m5_tracks $cx $reach] {
       foreach y [cr_near $::cr_m6_tracks $cy $::cr_reach_y] {
-        lappend candidates [list [expr {abs($x - $cx) * 2 + abs($y - $cy) + $rank * 8}] $x $y $cx $cy]
+        lappend candidates [list [expr {abs($x - $cx) * 2 + abs($y - $cy) + $rank * $::cr_rank_step}] $x $y $cx $cy]
       }
     }
     incr rank

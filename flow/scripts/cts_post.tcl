@@ -100,17 +100,37 @@ proc tree_occupy {x0 y0 x1 y1} {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+# Marks fixed cells, macros and hard blockages as taken, but for the cells
+# named in the dictionary skip
+proc tree_occupy_obstacles {skip} {
+  upvar 1 occupied occupied row_height row_height row_y0 row_y0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $skip [$inst getName]]} {
+      continue
+    }
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
 }
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+tree_occupy_obstacles {}
+
+# 1 where x to x + w meets none of the occupied spans of a row
+proc tree_span_free {spans x w} {
+  foreach span $spans {
+    if {$x < [lindex $span 1] && [lindex $span 0] < $x + $w} {
+      return 0
+    }
   }
+  return 1
 }
 
 # Free x nearest tx for a cell of width w in the row at y: the target
@@ -128,14 +148,7 @@ proc tree_free_x {y xmin xmax tx w} {
     if {$x < $xmin || $x + $w > $xmax} {
       continue
     }
-    set free 1
-    foreach span $spans {
-      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $w} {
-        set free 0
-        break
-      }
-    }
-    if {$free && ($best eq "" || abs($x - $tx) < abs($best - $tx))} {
+    if {[tree_span_free $spans $x $w] && ($best eq "" || abs($x - $tx) < abs($best - $tx))} {
       set best $x
     }
   }
@@ -1062,6 +1075,164 @@ detailed_placement
 foreach inst $moved_tree {
   $inst setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Tree cells clear of the M5 straps
+# ----------------------------------------------------------------------------
+
+# Every pin of a clock net above the leaves needs a via stack from M1 to
+# M6 at its own x (flow/checks/clock_layers.tcl allows 0.110 um of wire
+# below M6 for it). Where a vertical M5 supply strap covers that x, the
+# stack has no M5 track there, and in the route stage's clock passes on
+# release run r14's placement (runs/r15_clock_route.rst) the router ran
+# 0.135 and 0.243 um on M4 to the next free M5 track at the two clock port
+# buffers, which stood at x = 101.6 um under the core strap pair of 101.424
+# to 101.736 um, and at a few buffers under the memory straps. Every cell
+# with a pin on such a net is therefore shifted along its row, by the
+# fewest sites, until each such pin's x range keeps CTS_STRAP_CLEARANCE um
+# from every M5 strap that its y range meets, and is held FIRM for the
+# rest of the flow, so that the later legalizations leave it there. The
+# clearance is the M5 spacing to a wide wire, 0.072 um, plus half the M5
+# width, 0.012 um, which puts the nearest legal M5 track centre 0.084 um
+# from the strap's edge, plus one M5 pitch, 0.048 um, for the track grid
+# (the kit's technology LEF, layer M5).
+source [file join [file dirname [info script]] .. checks clock_tree.tcl]
+set clearance [expr {round($::env(CTS_STRAP_CLEARANCE) * $dbu)}]
+set keepouts {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5" || [$sbox getDY] <= [$sbox getDX]} {
+        continue
+      }
+      lappend keepouts [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox xMax] + $clearance}] \
+        [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
+    }
+  }
+}
+if {[llength $keepouts] == 0} {
+  utl::error FLW 931 "cts_post: no vertical M5 supply straps found"
+}
+
+# Pin boxes {x0 x1 y0 y1} of every cell with a pin on an upper clock net
+set upper_pins [dict create]
+foreach entry [clock_tree_nets $block] {
+  lassign $entry port net drives_tree
+  if {!$drives_tree} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    dict lappend upper_pins [$inst getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+
+# 1 where every pin box, shifted by dx, keeps clear of every strap
+proc strap_clear {boxes dx} {
+  upvar 1 keepouts keepouts
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    foreach keepout $keepouts {
+      lassign $keepout kx0 kx1 ky0 ky1
+      if {$x0 + $dx < $kx1 && $kx0 < $x1 + $dx && $y0 < $ky1 && $ky0 < $y1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Obstacles: fixed cells, macros, hard blockages, and the upper tree cells
+# that stay where they are. A cell to be shifted is no obstacle to itself,
+# even where it is held (the clock port buffers at their pins).
+set occupied [dict create]
+tree_occupy_obstacles $upper_pins
+set to_clear {}
+dict for {name boxes} $upper_pins {
+  set inst [$block findInst $name]
+  if {[strap_clear $boxes 0]} {
+    set box [$inst getBBox]
+    tree_occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    lappend to_clear $inst
+  }
+}
+set region_boxes [lmap region [$block getRegions] {lindex [$region getBoundaries] 0}]
+
+# Shifts along the row, nearest first, up to CTS_STRAP_REACH um
+set cleared 0
+set stuck {}
+set reach [expr {round($::env(CTS_STRAP_REACH) * $dbu / $site_width)}]
+foreach inst $to_clear {
+  set box [$inst getBBox]
+  set x   [$box xMin]
+  set y   [$box yMin]
+  set w   [$box getDX]
+  # Rows are cut at the memories and the pin band: the piece under the cell
+  set row ""
+  foreach piece $row_boxes {
+    if {[lindex $piece 0] == $y && [lindex $piece 1] <= $x && $x + $w <= [lindex $piece 2]} {
+      set row $piece
+      break
+    }
+  }
+  lassign $row row_y row_xmin row_xmax
+  set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+  set group [$inst getGroup]
+  set area  [expr {$group ne "NULL" ? [lindex [[$group getRegion] getBoundaries] 0] : ""}]
+  set done 0
+  for {set step 1} {$step <= $reach && !$done} {incr step} {
+    foreach dx [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
+      set nx [expr {$x + $dx}]
+      if {$row eq "" || $nx < $row_xmin || $nx + $w > $row_xmax} {
+        continue
+      }
+      if {$area ne "" && ($nx < [$area xMin] || $nx + $w > [$area xMax])} {
+        continue
+      }
+      if {$area eq ""} {
+        set inside 0
+        foreach region_box $region_boxes {
+          if {$nx < [$region_box xMax] && [$region_box xMin] < $nx + $w &&
+              $y < [$region_box yMax] && [$region_box yMin] < $y + $row_height} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
+          continue
+        }
+      }
+      if {![tree_span_free $spans $nx $w] || ![strap_clear [dict get $upper_pins [$inst getName]] $dx]} {
+        continue
+      }
+      $inst setLocation $nx $y
+      $inst setPlacementStatus FIRM
+      tree_occupy $nx $y [expr {$nx + $w}] [expr {$y + $row_height}]
+      set spans [dict get $occupied $y]
+      incr cleared
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    lappend stuck [$inst getName]
+    tree_occupy $x $y [expr {$x + $w}] [expr {$y + $row_height}]
+  }
+}
+utl::report [format "cts_post: %d of %d cells on upper clock nets under an M5 strap, %d shifted clear, %d left: %s" \
+  [llength $to_clear] [dict size $upper_pins] $cleared [llength $stuck] [join [lrange $stuck 0 9] " "]]
+
+# The cells already clear are held as well, so that no later legalization
+# moves one under a strap.
+dict for {name boxes} $upper_pins {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+detailed_placement
 check_placement -verbose
 global_connect
 
