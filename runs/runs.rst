@@ -105,4 +105,13 @@ cr2    aa4ab59    clock pass \-       \-    \-     \-        0     \-       \-  
 v15a   ba2dc65    det. route \-       \-    \-     \-        \-    \-       \-       DRT-0255, layers left M6-M7
 v15b   4d9503b    det. route \-       \-    \-     \-        \-    \-       \-       same; special wire, stopped
 v15c   4f549fb    det. route \-       \-    \-     \-        0     \-       \-       kept clock wire; 29 of 416
+cr3    f3e2ba1    clock pass \-       \-    \-     \-        0     \-       \-       pad points in order; 13 of 416
+st     f3e2ba1    global rt. +14.1    0     +3.2   0         \-    65,501   \-       r14 placement, pins off straps
+st     f3e2ba1    clock pass \-       \-    \-     \-        0     \-       \-       both fixes; 4 of 416
+pd1    \-         clock pass \-       \-    \-     \-        0     \-       \-       pad gap by track; 8 stacks
+r16    7671fe5    global rt. +10.3    0     +2.3   0         \-    65,543   \-       release run, clock passes
+r16    7671fe5    det. route \-       \-    \-     \-        0     \-       \-       15 rounds; 24 of 417
+r16    7671fe5    filler     \-       \-    \-     \-        \-    \-       \-       stopped, DRT-1231 (pin access)
+v16    f3e2ba1    det. route \-       \-    \-     \-        1     \-       \-       20 rounds; filler to 0
+v16    f3e2ba1    sign-off   +27.9    \-    \-     \-        \-    \-       \-       FAIL: clock opens; 4 of 416
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

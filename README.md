@@ -33,8 +33,17 @@ exit criteria: clock layers, 402 of 416 upper clock nets with pin-access
 wire off M6 and M7 in r14 (five recorded attempts,
 `runs/r13_clock_layers.rst`). Since ba2dc65 the route stage routes the
 upper clock nets first and keeps them fixed (`flow/scripts/clock_route.tcl`,
-sixth attempt, `runs/r15_clock_route.rst`); release 1.1 predates it, and no
-release run has been made with it.
+sixth attempt, `runs/r15_clock_route.rst`); release 1.1 predates it. The
+seventh attempt (f3e2ba1, `runs/r16_clock_straps.rst`) keeps the upper-tree
+cells clear of the M5 straps and puts each pad over the router's entry:
+variant v16 (f3e2ba1, from r14's placement, full flow and sign-off) leaves
+4 of 416 nets failing, but its sign-off found `core_clk` and `ring_clk`
+open between port and port buffer and two more upper nets in pieces, left
+by the clock passes' upper routing with zero markers (SIGNOFF FAIL;
+routing, LVS, parasitics, and two pins at 81.0 ps). Release run r16 at
+7671fe5 (`runs/r16_release.rst`) stopped in the filler stage (DRT-1231, a
+pin without access point beside the fixed clock wire). Neither is a
+release.
 The other 13 project checks passed, clock transition at every tree pin
 among them (48.4 ps at SS). `doc/integration.rst` and the table below still
 give r10's figures where they do not name r14.
@@ -118,6 +127,15 @@ Open (the one row of `signoff/pending`):
   Variant v15c (route stage of 4f549fb on r14's global route, one round of
   stacks) routed in detail with that wire kept, with zero markers, and 29
   of 416 nets failing; its later stages and sign-off have not run.
+  The seventh attempt (`runs/r16_clock_straps.rst`, f3e2ba1) shifts every
+  cell with an upper clock pin clear of the M5 straps in the clock tree
+  stage and places each pad over the router's entry first: 4 of 416 nets
+  fail in variant v16's final block (0.111 to 0.117 um at pins in the mask
+  gates' columns and beside memory 7). v16's sign-off showed that the
+  clock passes leave a few upper nets open (both clock ports) without a
+  marker; the passes need a connectivity check before the next release
+  run, and the filler stage's repair must keep cells from losing pin
+  access beside the fixed clock wire (release run r16 stopped there).
 
 Earlier release runs and what they decided: r10 (release 1.0, SIGNOFF
 OPEN, `runs/r10_release.rst`), r11 (port skew and transition misses,
