@@ -245,8 +245,12 @@ proc cr_place_pad_within {points reach} {
     if {[cr_bin_hits ::cr_m5_supply $column $::cr_m5_gap]} {
       continue
     }
-    # Pads on the same track keep the end gap, on the next track they may
-    # sit side by side
+    # Pads keep the end gap along a track, and since the gap applies across
+    # tracks too, the next track stays free of another net's pad: side by
+    # side, two upper nets' pads would stand 0.032 um apart, under their
+    # double-spacing rule (0.064 um on M6). An earlier comment here said
+    # otherwise; a trial of a per-track gap did worse (probe pd1,
+    # runs/r16_clock_straps.rst).
     set along [list [lindex $pad 0] [expr {$y - 1}] [lindex $pad 2] [expr {$y + 1}]]
     if {[cr_bin_hits ::cr_pads $along $::cr_pad_gap]} {
       continue
@@ -264,32 +268,11 @@ proc cr_place_pad_within {points reach} {
 # Shapes of a wire as {layer x0 y0 x1 y1 is_via}, a via as the boxes of
 # its metal layers
 proc cr_wire_shapes {wire} {
-  set shapes   {}
-  set iterator [odb::dbWirePathItr]
-  set path     [odb::dbWirePath]
-  set piece    [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {![$shape isVia]} {
-        lappend shapes [list [[$shape getTechLayer] getName] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
-        continue
-      }
-      set point [$piece cget -point]
-      set via   [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-          lappend shapes [list [$layer getName] \
-            [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] 1]
-        }
-      }
+  set shapes {}
+  foreach node [cr_wire_nodes $wire] {
+    lassign $node is_via boxes
+    foreach box $boxes {
+      lappend shapes [list {*}$box $is_via]
     }
   }
   return $shapes
@@ -306,6 +289,292 @@ proc cr_lower_length {wire} {
     }
   }
   return [expr {double($worst) / $::cr_dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+
+# The shapes of a wire as nodes {is_via boxes}: a wire shape is a node of
+# one box, a via a node of its metal boxes, each box {layer x0 y0 x1 y1}
+proc cr_wire_nodes {wire} {
+  set nodes    {}
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        lappend nodes [list 0 [list [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+        continue
+      }
+      set point [$piece cget -point]
+      set via   [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set boxes {}
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend boxes [list [$layer getName] \
+            [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      }
+      lappend nodes [list 1 $boxes]
+    }
+  }
+  return $nodes
+}
+
+# A pin's metal boxes in block coordinates, for the orientations of
+# standard cells
+proc cr_iterm_boxes {iterm} {
+  set inst   [$iterm getInst]
+  set bbox   [$inst getBBox]
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes  {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set x0 [$geometry xMin]
+      set y0 [$geometry yMin]
+      set x1 [$geometry xMax]
+      set y1 [$geometry yMax]
+      switch -- $orient {
+        R0   {}
+        MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+        MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default { cr_fail "orientation $orient of [$inst getName] not handled" }
+      }
+      lappend boxes [list [$layer getName] [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
+        [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+# The terminals of a net as {name boxes}: its ports and pads, and its pins
+proc cr_terminals {net} {
+  set terminals {}
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend terminals [list [$bterm getName] $boxes]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      lappend terminals [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [cr_iterm_boxes $iterm]]
+    }
+  }
+  return $terminals
+}
+
+proc cr_root {var node} {
+  upvar 1 $var parent
+  while {$parent($node) != $parent($parent($node))} {
+    set parent($node) $parent($parent($node))
+  }
+  return $parent($node)
+}
+
+# The terminals of a net that its wire does not join to its first one.
+# Shapes join where they touch or overlap on one layer (the detailed
+# router's own count of open nets is none: with a stale via on the clock
+# ports, the upper pass wrote no wire to them and gave no marker,
+# runs/r17_clock_opens.rst).
+proc cr_open_terminals {net} {
+  set nodes {}
+  if {[$net getWire] ne "NULL"} {
+    set nodes [lmap node [cr_wire_nodes [$net getWire]] {lindex $node 1}]
+  }
+  set first     [llength $nodes]
+  set terminals [cr_terminals $net]
+  foreach terminal $terminals {
+    lappend nodes [lindex $terminal 1]
+  }
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set node [lindex $nodes $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set joined 0
+      foreach a $node {
+        lassign $a layer ax0 ay0 ax1 ay1
+        foreach b [lindex $nodes $j] {
+          lassign $b other bx0 by0 bx1 by1
+          if {$layer eq $other && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} {
+          break
+        }
+      }
+      if {$joined} {
+        set parent([cr_root parent $i]) [cr_root parent $j]
+      }
+    }
+  }
+  set open {}
+  for {set k 1} {$k < [llength $terminals]} {incr k} {
+    if {[cr_root parent [expr {$first + $k}]] != [cr_root parent $first]} {
+      lappend open [lindex $terminals $k 0]
+    }
+  }
+  return $open
+}
+
+# Fails the pass where a net's wire leaves a terminal open
+proc cr_check_connected {nets label} {
+  set open 0
+  foreach net $nets {
+    set terminals [cr_open_terminals $net]
+    if {[llength $terminals] > 0} {
+      incr open
+      cr_report "  open    [$net getName]: [join [lrange $terminals 0 3] {, }]"
+    }
+  }
+  cr_report "$label: $open of [llength $nets] nets with a terminal that their wire does not reach"
+  if {$open > 0} {
+    cr_fail "$label: $open nets open"
+  }
+}
+
+# Rewrites a net's wire with each M6 track's shapes as one run, cut at the
+# vias on it. The merged wire holds pads, upper wire and stacks, which
+# overlap along a track; where a stack began on the end of an upper wire
+# inside its pad, the extraction's wire ordering left the stack and its pin
+# apart from the net (two nets of variant v16 at sign-off,
+# runs/r17_clock_opens.rst).
+proc cr_normalize_wire {net} {
+  set m6     $::cr_m6
+  set half   [expr {[$m6 getWidth] / 2}]
+  set vias   {}
+  set others {}
+  set runs   [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set piece    [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      set point [$piece cget -point]
+      if {[$shape isVia]} {
+        lappend vias [list [$shape getTechVia] [$shape getVia] [$point getX] [$point getY]]
+        continue
+      }
+      set layer [$shape getTechLayer]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {$layer eq $m6 && $y1 - $y0 == 2 * $half && $x1 - $x0 >= 2 * $half} {
+        dict lappend runs [expr {$y0 + $half}] [list $x0 $x1]
+      } else {
+        lappend others [list $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  # Cut points on each track: the vias to M6 and the other M6 shapes across
+  set cuts [dict create]
+  foreach entry $vias {
+    lassign $entry tech_via block_via x y
+    set via [expr {$tech_via ne "NULL" ? $tech_via : $block_via}]
+    if {[$via getBottomLayer] eq $m6 || [$via getTopLayer] eq $m6} {
+      dict lappend cuts $y $x
+    }
+  }
+  foreach entry $others {
+    lassign $entry layer x0 y0 x1 y1
+    if {$layer eq $m6} {
+      dict for {y boxes} $runs {
+        if {$y >= $y0 && $y <= $y1} {
+          dict lappend cuts $y [expr {($x0 + $x1) / 2}]
+        }
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  dict for {y boxes} $runs {
+    set spans {}
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box x0 x1
+      if {[llength $spans] > 0 && $x0 <= [lindex $spans end 1]} {
+        lset spans end 1 [expr {max([lindex $spans end 1], $x1)}]
+      } else {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set xs [expr {[dict exists $cuts $y] ? [lsort -integer -unique [dict get $cuts $y]] : {}}]
+    foreach span $spans {
+      lassign $span x0 x1
+      set points [list [expr {$x0 + $half}]]
+      foreach x $xs {
+        if {$x > [lindex $points end] && $x < $x1 - $half} {
+          lappend points $x
+        }
+      }
+      lappend points [expr {$x1 - $half}]
+      for {set i 1} {$i < [llength $points]} {incr i} {
+        $encoder newPath $m6 FIXED
+        $encoder addPoint [lindex $points [expr {$i - 1}]] $y
+        $encoder addPoint [lindex $points $i] $y
+      }
+    }
+  }
+  foreach entry $others {
+    lassign $entry layer x0 y0 x1 y1
+    set width [$layer getWidth]
+    set w2    [expr {$width / 2}]
+    $encoder newPath $layer FIXED
+    if {$y1 - $y0 == $width && $x1 - $x0 > $width} {
+      $encoder addPoint [expr {$x0 + $w2}] [expr {$y0 + $w2}]
+      $encoder addPoint [expr {$x1 - $w2}] [expr {$y0 + $w2}]
+    } elseif {$x1 - $x0 == $width && $y1 - $y0 > $width} {
+      $encoder addPoint [expr {$x0 + $w2}] [expr {$y0 + $w2}]
+      $encoder addPoint [expr {$x0 + $w2}] [expr {$y1 - $w2}]
+    } else {
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      $encoder addPoint $cx $cy
+      $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
+    }
+  }
+  foreach entry $vias {
+    lassign $entry tech_via block_via x y
+    if {$tech_via ne "NULL"} {
+      $encoder newPath [$tech_via getBottomLayer] FIXED
+      $encoder addPoint $x $y
+      $encoder addTechVia $tech_via
+    } else {
+      $encoder newPath [$block_via getBottomLayer] FIXED
+      $encoder addPoint $x $y
+      $encoder addVia $block_via
+    }
+  }
+  $encoder end
 }
 
 # ----------------------------------------------------------------------------
@@ -370,6 +639,18 @@ proc cr_route {nets layers label} {
   foreach net [$::cr_block getNets] {
     $net clearGuides
   }
+  # A net that has a wire gets no guides from the global router, and the
+  # detailed router then leaves it as it is: the stacks pass's router put a
+  # via under each clock port on M7, and the upper pass routed neither port
+  # to its buffer (variant v16 and release run r16; runs/r17_clock_opens.rst)
+  set stale 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stale
+    }
+  }
+  cr_report "$label: $stale nets had wire from an earlier pass, taken off"
   foreach net $nets {
     grt::add_net_to_route $net
   }
@@ -395,6 +676,7 @@ proc cr_route {nets layers label} {
   if {$unrouted > 0} {
     cr_fail "$label: $unrouted nets without wire"
   }
+  cr_check_connected $nets $label
   return $markers
 }
 
@@ -630,6 +912,10 @@ proc cr_pass_merge {} {
     odb::dbWire_destroy $stack
     [[$::cr_block findInst $inst_name] findITerm $pin_name] connect $net
   }
+  foreach net $upper {
+    cr_normalize_wire $net
+  }
+  cr_check_connected $upper merged
 
   # Guides of the other nets back, and the flow's layer ranges
   cr_report "guides: [cr_load_guides [file join $::cr_work guides.tsv]] read back"
@@ -667,7 +953,23 @@ proc cr_pass_merge {} {
   }
   # The merged wire aside, its shapes as special wire
   set handle [open [file join $::cr_work upper_wires.tsv] w]
-  foreach net $upper {
+  puts $handle [join [cr_set_aside $upper] "\n"]
+  close $handle
+  write_db [file join $::cr_work 5_1_grt.odb]
+  file copy -force [file join $::env(RESULTS_DIR) 5_1_grt.sdc] [file join $::cr_work 5_1_grt.sdc]
+}
+
+# ----------------------------------------------------------------------------
+# Upper wire aside as special wire, for a detailed routing
+# ----------------------------------------------------------------------------
+
+# Each net's wire is detached and its shapes become special wire, which the
+# detailed router keeps and routes the signals around at the default
+# spacing. Returns a line "net wire_id shapes" for each net, for
+# cr_take_back.
+proc cr_set_aside {nets} {
+  set lines {}
+  foreach net $nets {
     set wire  [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0
@@ -680,13 +982,11 @@ proc cr_pass_merge {} {
         set shape [$piece cget -shape]
         if {[$shape isVia]} {
           set point [$piece cget -point]
-          set x     [$point getX]
-          set y     [$point getY]
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $swire $via $x $y STRIPE
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
@@ -696,11 +996,35 @@ proc cr_pass_merge {} {
     }
     $wire detach
     $net setSpecial
-    puts $handle "[$net getName]\t[$wire getId]\t$count"
+    lappend lines "[$net getName]\t[$wire getId]\t$count"
   }
-  close $handle
-  write_db [file join $::cr_work 5_1_grt.odb]
-  file copy -force [file join $::env(RESULTS_DIR) 5_1_grt.sdc] [file join $::cr_work 5_1_grt.sdc]
+  return $lines
+}
+
+# The special wire of each net goes and its own wire comes back. Returns
+# the nets.
+proc cr_take_back {lines} {
+  set nets {}
+  foreach line $lines {
+    lassign [split $line "\t"] net_name wire_id count
+    set net  [$::cr_block findNet $net_name]
+    set wire [odb::dbWire_getWire $::cr_block $wire_id]
+    if {$net eq "NULL" || $wire eq "NULL" || [$wire getNet] ne "NULL"} {
+      cr_fail "no net or free wire for $net_name"
+    }
+    set boxes 0
+    foreach swire [$net getSWires] {
+      incr boxes [llength [$swire getWires]]
+    }
+    if {$boxes != $count} {
+      cr_fail "$net_name has $boxes special shapes, $count set aside"
+    }
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    lappend nets $net
+  }
+  return $nets
 }
 
 # ----------------------------------------------------------------------------
@@ -709,36 +1033,19 @@ proc cr_pass_merge {} {
 
 proc cr_pass_restore {} {
   cr_init
-  set block $::cr_block
   set handle [open [file join $::cr_work upper_wires.tsv]]
   set lines [split [string trim [read $handle]] "\n"]
   close $handle
-  set restored 0
-  set failed   0
-  foreach line $lines {
-    lassign [split $line "\t"] net_name wire_id count
-    set net  [$block findNet $net_name]
-    set wire [odb::dbWire_getWire $block $wire_id]
-    if {$net eq "NULL" || $wire eq "NULL" || [$wire getNet] ne "NULL"} {
-      cr_fail "restore: no net or free wire for $net_name"
-    }
-    set boxes 0
-    foreach swire [$net getSWires] {
-      incr boxes [llength [$swire getWires]]
-    }
-    if {$boxes != $count} {
-      cr_fail "restore: $net_name has $boxes special shapes, $count written"
-    }
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-    if {[cr_lower_length $wire] > 0.110} {
+  set nets   [cr_take_back $lines]
+  set failed 0
+  foreach net $nets {
+    if {[cr_lower_length [$net getWire]] > 0.110} {
       incr failed
     }
-    incr restored
   }
+  cr_check_connected $nets restore
   cr_report "guides: [cr_load_guides [file join $::cr_work guides.tsv]] read back"
-  cr_report "restore: $restored upper nets back on their merged wire, $failed with wire below M6 over 0.110 um"
+  cr_report "restore: [llength $nets] upper nets back on their merged wire, $failed with wire below M6 over 0.110 um"
 }
 
 proc cr_init {} {
@@ -750,6 +1057,7 @@ proc cr_init {} {
 }
 
 switch -- $::env(CLOCK_ROUTE_PASS) {
+  procs   {}
   access  { cr_pass_access }
   stacks  { cr_pass_stacks }
   upper   { cr_pass_upper }

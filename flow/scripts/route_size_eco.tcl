@@ -566,6 +566,75 @@ proc size_eco_markers {report} {
   return [list $marked $obstacles]
 }
 
+# The detailed router, tried again where it stops with DRT-1231 (a pin
+# without access point). Release run r16 stopped so in the first pass's
+# second round, at the SI pin of a flip-flop whose net the pass had not
+# routed again (runs/r16_release.rst). The sign-off tool's notes on closing
+# (signoff help closing, "asap7, at 20,000 cells and more") give that stop
+# on untouched nets and its cure: take off those nets' wires too and route
+# again. Each try takes off the wires of every signal net of the named
+# pins' cells; the third stop ends the stage.
+#
+# The upper clock nets' fixed wire is set aside as special wire for each
+# try, as in the flow's detailed routing (flow/scripts/clock_route.tcl):
+# as nets with their double-spacing rule, they met the signal wire that
+# had been routed against the special wire at the default spacing, and the
+# router began from 606 markers in variant v16 and 637 in release run r16
+# (120 in release run r14, before the clock passes), ripping up signal
+# nets round them; r16's DRT-1231 came in that repair.
+proc size_eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  cr_init
+  set upper [cr_upper_nets]
+  for {set try 1} {1} {incr try} {
+    set aside [cr_set_aside $upper]
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    cr_check_connected [cr_take_back $aside] "eco routing"
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {$try == 3 || [llength $pins] == 0} {
+      error $message
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_size_eco: no cell for pin $pin of DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] end]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    size_eco_line "routing: DRT-1231 at [join [lsort -unique $pins] {, }]; [llength $nets] nets of those cells routed again (try [expr {$try + 1}])"
+  }
+}
+
+# The clock passes' procedures (cr_set_aside, cr_take_back, the
+# connectivity check) and the list of upper nets in RESULTS_DIR/clock_route
+set ::env(CLOCK_ROUTE_PASS) procs
+source [file join [file dirname [file normalize [info script]]] clock_route.tcl]
+
 # Legalization of the resized cells and incremental routing of their nets
 # and of the marked ones. Returns the router's report.
 proc size_eco_route {pass resized marked obstacles} {
@@ -666,7 +735,7 @@ proc size_eco_route {pass resized marked obstacles} {
   if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
-  detailed_route {*}$args
+  size_eco_detailed_route {*}$args
   foreach obstruction $blocked {
     odb::dbObstruction_destroy $obstruction
   }
@@ -743,7 +812,7 @@ proc size_eco_route {pass resized marked obstacles} {
     set report $::env(REPORTS_DIR)/5_3_size_eco_drc_${pass}b.rpt
     file delete $report
     lset args 1 $report
-    detailed_route {*}$args
+    size_eco_detailed_route {*}$args
     set markers 0
     if {[file exists $report]} {
       set handle [open $report]
