@@ -156,7 +156,7 @@ check-vt-share:
 
 # The project's own checks of the routed block, each run even when another
 # fails
-OWN_CHECKS := check-clock-layers check-clock-layers-fault check-aging-slack check-aging-slack-fault check-clock-slew \
+OWN_CHECKS := check-clock-layers check-clock-layers-fault check-clock-connect-fault check-aging-slack check-aging-slack-fault check-clock-slew \
   check-clock-slew-fault check-vt-share check-vt-share-fault check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault \
   check-pin-order-fault
 
@@ -174,7 +174,8 @@ own-checks:
 	test $$failed -eq 0
 
 # Bad inputs of the routed-block checks
-.PHONY: check-vt-share-fault check-aging-slack-fault check-clock-layers-fault check-clock-slew-fault
+.PHONY: check-vt-share-fault check-aging-slack-fault check-clock-layers-fault check-clock-slew-fault \
+  check-clock-connect-fault
 
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_OUT)
@@ -204,6 +205,18 @@ check-clock-layers-fault:
 	net=$$(sed -n 's/^BAD NET //p' $(CHECKS_OUT)/clock_wire_off_layer.log); \
 	  test -n "$$net" && grep -F "  $$net (" $(CHECKS_OUT)/clock_layers_fault.log | grep -q ' um on M3)$$'
 	@echo "clock layer check fails on the M3 segment as expected"
+
+# A load of an upper clock net moved 5 um off its stack must fail the
+# clock passes' connectivity check, which passes on the routed block.
+check-clock-connect-fault:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	  $(OPENROAD) tests/cases/clock_wire_open.tcl > $(CHECKS_OUT)/clock_wire_open.log 2>&1
+	grep -q '^CONTROL pass$$' $(CHECKS_OUT)/clock_wire_open.log
+	net=$$(sed -n 's/^BAD NET \([^ ]*\) at .*/\1/p' $(CHECKS_OUT)/clock_wire_open.log); \
+	  test -n "$$net" && grep -F "clock_route:   open    $$net:" $(CHECKS_OUT)/clock_wire_open.log
+	grep -q '^FAULT fail: ' $(CHECKS_OUT)/clock_wire_open.log
+	@echo "clock connectivity check fails on the moved load as expected"
 
 # BUFx2 in place of every BUFx12f of the clock trees must fail the slew
 # limit at SS. The swap leaves the wires alone, so the good database's SPEF

@@ -368,6 +368,10 @@ proc cr_iterm_boxes {iterm} {
   return $boxes
 }
 
+proc cr_driver_first {a b} {
+  return [expr {[$b isOutputSignal] - [$a isOutputSignal]}]
+}
+
 # The terminals of a net as {name boxes}: its ports and pads, and its pins
 proc cr_terminals {net} {
   set terminals {}
@@ -380,7 +384,9 @@ proc cr_terminals {net} {
     }
     lappend terminals [list [$bterm getName] $boxes]
   }
-  foreach iterm [$net getITerms] {
+  # The driver first, so that the loads that its wire misses are named
+  set iterms [lsort -command cr_driver_first [$net getITerms]]
+  foreach iterm $iterms {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       lappend terminals [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [cr_iterm_boxes $iterm]]
     }
