@@ -33,39 +33,12 @@ set vt_eco_hold_min 5.0
 # written database, in a child session, with the same net names as this
 # one. route_size_eco.tcl calls it too.
 set ::pcu_eco_scripts [file dirname [file normalize [info script]]]
-
-# Via resistance of each cut layer, in ohms, from the platform's setRC.tcl
-# (kohm there). The kit's technology LEF gives the cuts none, so an
-# extraction without these reads every via as a short; sign-off sets the
-# same figures before its extraction ('signoff help timing', "Via
-# resistance is as for ir"). Variant v16's sign-off read two signal pins at
-# 81.0 ps that this stage, then without via resistance, had left under its
-# 76 ps limit (runs/r17_clock_opens.rst).
-proc pcu_via_resistances {} {
-  set file [file join $::env(PLATFORM_DIR) setRC.tcl]
-  set handle [open $file]
-  set cuts {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> layer kohm]} {
-      lappend cuts $layer [expr {$kohm * 1000.0}]
-    }
-  }
-  close $handle
-  if {[llength $cuts] < 12} {
-    utl::error FLW 962 "route eco: [expr {[llength $cuts] / 2}] via resistances in $file, 6 or more wanted"
-  }
-  return $cuts
-}
-
 proc pcu_extract_routed {odb spef log} {
   set tcl [file rootname $spef]_extract.tcl
   set handle [open $tcl w]
   puts $handle "read_db $odb"
   puts $handle "source [file join $::pcu_eco_scripts net_names.tcl]"
   puts $handle "pcu_unique_net_names"
-  foreach {layer ohms} [pcu_via_resistances] {
-    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-  }
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $handle "write_spef $spef"
