@@ -976,6 +976,10 @@ proc cr_pass_merge {} {
 proc cr_set_aside {nets} {
   set lines {}
   foreach net $nets {
+    # The detailed router stops on a special net with guides (DRT-0218,
+    # "Guide is not connected to design", in the filler stage's repair
+    # routing of probe t17)
+    $net clearGuides
     set wire  [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0

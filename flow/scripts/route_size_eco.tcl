@@ -21,7 +21,9 @@
 #    every other cell locked, the wires of their nets and of the nets in
 #    the router's remaining markers are removed, and the global router
 #    (incremental) and the detailed router route them again. The block is
-#    extracted again, and steps 2 and 3 run once more on what is left.
+#    extracted again, and steps 2 and 3 run up to twice more on what is
+#    left. Each pass judges the block in a fresh session
+#    (size_eco_judge.tcl).
 #
 # A swap or resize that takes hold at the cell's outputs under
 # route_vt_eco.tcl's hold margin, and below its figure before, is undone.
@@ -39,7 +41,7 @@ set ::size_eco_setup_margin 10.0
 set ::size_eco_slew_limit   76.0
 set ::size_eco_clock_limit  47.5
 set ::size_eco_iterations   20
-set ::size_eco_passes       2
+set ::size_eco_passes       3
 # A signal net whose worst load reads this much more transition (ps) than
 # its driver's output is wire-bound: in release run r11 the AND2x6 driver
 # of _34528_ read 49.8 ps at its output and 87.1 ps at a load 46 um away,
@@ -59,6 +61,8 @@ set ::size_eco_spef     $vt_eco_spef
 set ::size_eco_hold_min $vt_eco_hold_min
 set ::size_eco_report   [open $::env(REPORTS_DIR)/5_3_size_eco.rpt w]
 
+source [file join [file dirname [file normalize [info script]]] slew_scan.tcl]
+
 proc size_eco_line {line} {
   utl::report "route_size_eco: $line"
   puts $::size_eco_report $line
@@ -75,21 +79,7 @@ proc size_eco_reread {} {
 }
 
 proc size_eco_summary {label} {
-  set signal 0
-  set clock  0
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
-    }
-    if {[llength [get_property $pin clocks]] > 0} {
-      if {$slew > 50.0} {
-        incr clock
-      }
-    } elseif {[get_property $pin direction] eq "input" && $slew > 80.0} {
-      incr signal
-    }
-  }
+  lassign [pcu_slew_scan 1e9 1e9] signal clock
   size_eco_line [format "%-14s setup %6.1f ps, hold %5.1f ps, %3d signal pins over 80 ps, %2d clock pins over 50 ps" \
     $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $signal $clock]
 }
@@ -246,40 +236,44 @@ proc size_eco_load_slew {inst} {
   return $worst
 }
 
-# Drivers of pins over the limits, with the worst transition at their loads
-proc size_eco_drivers {} {
-  set block   [ord::get_db_block]
+# Drivers of pins over the limits, with the worst transition at their
+# loads, as {name {slew clocked}}, judged on the block as it stands in a
+# session of its own (size_eco_judge.tcl) from the latest extraction. The
+# figures of the fresh session go to the report under the label.
+proc size_eco_drivers {label} {
+  set odb $::env(RESULTS_DIR)/5_3_size_eco_judge.odb
+  set out $::env(RESULTS_DIR)/5_3_size_eco_judge.tsv
+  write_db $odb
+  file delete $out
+  set ::env(JUDGE_ODB)          $odb
+  set ::env(JUDGE_SPEF)         $::size_eco_spef
+  set ::env(JUDGE_SDC)          $::env(RESULTS_DIR)/5_1_grt.sdc
+  set ::env(JUDGE_OUT)          $out
+  set ::env(JUDGE_SIGNAL_LIMIT) $::size_eco_slew_limit
+  set ::env(JUDGE_CLOCK_LIMIT)  $::size_eco_clock_limit
+  set log $::env(LOG_DIR)/5_3_size_eco_judge.log
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::pcu_eco_scripts size_eco_judge.tcl] >& $log
+  file delete $odb
   set drivers [dict create]
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
+  set summary ""
+  if {[file exists $out]} {
+    set handle [open $out]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      set fields [split $line "\t"]
+      switch -- [lindex $fields 0] {
+        driver  { dict set drivers [lindex $fields 1] [lrange $fields 2 3] }
+        summary { set summary [lrange $fields 1 4] }
+      }
     }
-    set clocked [expr {[llength [get_property $pin clocks]] > 0}]
-    if {$slew <= ($clocked ? $::size_eco_clock_limit : $::size_eco_slew_limit)} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    # The timer's name of a bus net differs from the database's escaped
-    # one (release run r11 stopped here on a NULL net), so the net is
-    # taken through the timer's own handle.
-    set db_net [sta::sta_to_db_net [lindex $net 0]]
-    if {$db_net eq "NULL"} {
-      size_eco_line [format "  no net  %-40s %5.1f ps, not in the database" [get_full_name $pin] $slew]
-      continue
-    }
-    set out [$db_net getFirstOutput]
-    if {$out eq "NULL"} {
-      continue
-    }
-    set name [[$out getInst] getName]
-    if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 0] < $slew} {
-      dict set drivers $name [list $slew $clocked]
-    }
+    close $handle
   }
+  if {[llength $summary] != 4} {
+    utl::error FLW 963 "route_size_eco: the judging session wrote no summary ($log)"
+  }
+  lassign $summary signal clock setup hold
+  size_eco_line [format "%-14s setup %6.1f ps, hold %5.1f ps, %3d signal pins over 80 ps, %2d clock pins over 50 ps (fresh session)" \
+    $label $setup $hold $signal $clock]
   return $drivers
 }
 
@@ -849,7 +843,7 @@ proc size_eco_bare_nets {} {
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   size_eco_line "pass $pass"
-  lassign [size_eco_sort [size_eco_drivers]] sized repeat
+  lassign [size_eco_sort [size_eco_drivers "judged"]] sized repeat
   set resized  [size_eco_resize $sized]
   set inserted [size_eco_repeat $repeat]
   lassign [size_eco_markers $drc_report] marked obstacles
@@ -869,4 +863,5 @@ for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   size_eco_reread
   size_eco_summary "after pass $pass"
 }
+size_eco_drivers "at the end"
 close $::size_eco_report
