@@ -231,6 +231,7 @@ module pcu
 
   pcu_output u_output (
     .core_clk         (core_clk),
+    .core_reset_next  (core_reset_next),
     .core_reset       (core_reset),
     .s4_valid         (s4_valid),
     .s4_microcode     ({s4_word[MACRO_CODE1], s4_word[MACRO_CODE0]}),

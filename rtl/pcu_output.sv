@@ -6,6 +6,7 @@ module pcu_output
   import pcu_pkg::*;
 (
   input  logic                       core_clk,
+  input  logic                       core_reset_next,
   input  logic                       core_reset,
   input  logic                       s4_valid,
   input  logic [MICROCODE_BITS-1:0]  s4_microcode,
@@ -88,9 +89,11 @@ module pcu_output
   // Output registers
   // ==========================================================================
 
-  // Gate the S8 valid with the reset. No result then leaves on the first
-  // edge of a core reset, and the data outputs fall together with out_valid.
-  assign deliver = s8_valid & ~core_reset;
+  // Gate the S8 valid with the reset, and with its next value as well. The
+  // output registers loaded at the edge where the core domain enters reset
+  // then hold 0, so out_valid and the data outputs are low from the first
+  // cycle of a core reset on (PCU Interface Specification, section 7.1).
+  assign deliver = s8_valid & ~core_reset_next & ~core_reset;
 
   always_ff @(posedge core_clk) begin
     out_valid     <= deliver;

@@ -58,6 +58,7 @@ module pcu_ring_node
   logic                 result_toggle_sync;
   logic                 result_seen;
   logic                 result_arrived;
+  logic                 result_is_read;
   logic                 core_ready_sync;
   logic [WORD_BITS-1:0] held_word;
   logic [1:0]           held_status;
@@ -202,13 +203,26 @@ module pcu_ring_node
 
   always_ff @(posedge clk) begin
     if (ring_joint) begin
-      held_word    <= '0;
-      held_status  <= '0;
       held_outcome <= OUTCOME_NONE;
     end else if (result_arrived) begin
-      held_word    <= result_word;
-      held_status  <= result_status;
       held_outcome <= result_outcome;
+    end
+  end
+
+  // The result word and decode status change only with the DONE outcome of
+  // a READ or READ_REG. The core domain keeps the result of a READ whose
+  // outcome was dropped in a ring reset or that ended ABORTED, and the next
+  // outcome must not carry it into STATUS (PCU Interface Specification,
+  // sections 5.1 and 7.2). command_opcode still holds the pending command.
+  assign result_is_read = (command_opcode == OP_READ) || (command_opcode == OP_READ_REG);
+
+  always_ff @(posedge clk) begin
+    if (ring_joint) begin
+      held_word   <= '0;
+      held_status <= '0;
+    end else if (result_arrived && result_is_read && (result_outcome == OUTCOME_DONE)) begin
+      held_word   <= result_word;
+      held_status <= result_status;
     end
   end
 

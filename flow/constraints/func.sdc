@@ -21,14 +21,13 @@ set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 # ----------------------------------------------------------------------------
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional mode, scan enable low
+  # Functional mode, scan enable low for the whole of functional operation
   set_case_analysis 0 [get_ports scan_enable]
-} else {
-  # The implementation flow leaves scan enable free, so that hold repair
-  # also covers the shift paths, and times nothing from it, since it is
-  # static in every mode.
-  set_false_path -from [get_ports scan_enable]
 }
+# The implementation flow leaves scan enable free, so that hold repair also
+# covers the shift paths, and times it from its pin with the scan inputs'
+# budget below, through its buffer tree to every scan enable. That is
+# tighter than shift mode (shift.sdc), where sign-off times it.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -18,13 +18,6 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Scan enable is high for the whole of the shift
-set_case_analysis 1 [get_ports scan_enable]
-
-# ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
@@ -70,7 +63,11 @@ set_max_transition -clock_path 50  [all_clocks]
 
 set core_outside [at_mean_arrival core_clk]
 
-set core_inputs [get_ports {phv_data[*] phv_program[*] phv_valid scan_in[*]}]
+# A scan test switches scan_enable between shift and capture, so it is timed
+# from its pin like the other inputs, through its buffer tree to the scan
+# enables of the flip-flops and clock gates, and the mode times capture
+# paths at the tester's clock as well as shift paths.
+set core_inputs [get_ports {phv_data[*] phv_program[*] phv_valid scan_in[*] scan_enable}]
 set_input_delay  {*}$core_outside -max 4000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 

@@ -53,8 +53,8 @@ set rows      [expr {round(sqrt($core_area / 2.0) / $row_height)}]
 set height    [expr {$rows * $row_height}]
 set width     [expr {round($core_area / $height / $site_width) * $site_width}]
 
-# Margins of two rows to the south and north, and 80 sites to the west
-# and east
+# Margins of eight rows (2.16 um) to the south and north, and 80 sites
+# (4.32 um) to the west and east
 set margin_x 4.32
 set margin_y 2.16
 

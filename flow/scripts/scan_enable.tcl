@@ -55,8 +55,9 @@ proc drive_group {group name master} {
 # Tree
 # ----------------------------------------------------------------------------
 
-# The enable is static in every mode, but its transition is held to the
-# signal limit at every flip-flop and clock gate. Leaf buffers take up to
+# The enable switches between shift and capture in a scan test, and it is
+# timed from its pin (flow/constraints/func.sdc and shift.sdc); its
+# transition is held to the signal limit at every flip-flop and clock gate. Leaf buffers take up to
 # 32 pins, the levels above up to 12 buffers each.
 set entries {}
 foreach iterm [$root getITerms] {
