@@ -157,7 +157,8 @@ One change to the plan's crossing scheme was made while the interface was
 specified, and it was checked against the same cases. A ring reset no longer
 ends a command that the core domain has taken. The ring side's busy state is
 the difference of the two toggles, so it clears only when the core side
-answers. A core reset answers a pending command with ABORTED and suppresses
-its effects, so ABORTED from a core reset always means that the command did
-nothing. The cases R4, R9, Q2 and Q5 were worked through again with this
+answers. A pending command that the core domain has not executed when it
+enters reset is answered ABORTED and has no effect, so ABORTED from a core
+reset always means that the command did nothing. One that it has executed
+returns its outcome as usual. The cases R4, R9, Q2 and Q5 were worked through again with this
 scheme and are covered by the runs named above.

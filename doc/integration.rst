@@ -539,5 +539,5 @@ ACTIVATE. ACTIVATE is refused as INCOMPLETE while any word is missing since
 the last swap or the last reset. After STATUS reports ABORTED, the host
 reads the state it needs and writes all eight words again before ACTIVATE.
 A configuration write costs at most one packet slot in 64 under unbroken
-traffic, and its outcome returns within 30 ``ring_clk`` cycles of its
-ACCEPTED reply.
+traffic, and a STATUS sampled 30 ``ring_clk`` cycles or more after the
+edge at which its ACCEPTED reply leaves the node shows its outcome.

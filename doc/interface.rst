@@ -280,6 +280,11 @@ The reply to an addressed message is chosen in the order below.
 3. It is answered BUSY when a command is pending. Nothing is done.
 4. Otherwise it is answered ACCEPTED and becomes the pending command.
 
+The ring domain sees the core not ready from the 2nd rising edge of
+``ring_clk`` after ``core_rst_n`` falls. It sees the core ready again from
+the 2nd rising edge of ``ring_clk`` after ``phv_ready`` rises. Each is one
+edge later where a synchronizer's first stage resolves late.
+
 A command is pending from its ACCEPTED reply until its outcome has returned to
 the ring domain. The node holds one command at a time, so commands execute in
 the order in which they were accepted. The host keeps one command outstanding
@@ -353,7 +358,7 @@ Bit    Field          Meaning
 2      busy           a command is pending
 3      aborted        sticky, section 7.3
 5:4    outcome        last outcome: 0 none, 1 DONE, 2 INCOMPLETE, 3 ABORTED
-6      ready          core domain ready, as seen in the ring domain
+6      ready          core domain ready, as seen in the ring domain (4.4)
 63:7   \-             0
 ====== ============== ======================================================
 
@@ -411,8 +416,9 @@ A ring access that has waited 64 core cycles without an idle slot drives
 slot, and the access takes it unless an earlier idle slot came. Each access
 takes at most one such cycle, and ``phv_ready`` is never low for this reason
 while no access is pending. Under unbroken traffic a command that needs a slot
-therefore costs at most one slot, and its outcome returns to the ring domain
-within 30 ``ring_clk`` cycles of its ACCEPTED reply.
+therefore costs at most one slot, and a STATUS sampled 30 ``ring_clk`` cycles
+or more after the edge at which its ACCEPTED reply leaves the node shows its
+outcome.
 
 7 Resets
 ========
@@ -430,11 +436,15 @@ synchronizer on ``core_clk``. While the core domain is in reset:
   reset. A PHV accepted at the entry edge itself, with ``phv_ready`` still
   high in the cycle before it, is the last one taken and is not delivered.
   Under section 3.7 a PHV is counted exactly when it was accepted at or
-  before the last edge before ``core_rst_n`` falls. A PHV accepted before that and not yet
+  before the last edge before ``core_rst_n`` falls (one edge later where the
+  first stage resolves late). A PHV accepted before that and not yet
   delivered is either delivered correctly at its fixed latency or not at
   all.
-- A pending command is ended with the outcome ABORTED and has no effect.
-  A command that has reported DONE has taken full effect.
+- A pending command that the core domain has not executed when it enters
+  reset is ended with the outcome ABORTED and has no effect. One that it has
+  executed returns its outcome as usual. The outcome returns to the ring
+  domain within 6 ``ring_clk`` cycles after ``core_rst_n`` falls or after
+  the ACCEPTED reply leaves the node, whichever is later.
 - All written masks are cleared.
 - The ring node keeps forwarding messages and answers commands NOT_READY.
 
@@ -448,7 +458,10 @@ ring-domain registers keep their values. Without a memory clear,
 ----------------------------
 
 ``ring_rst_n`` is asserted asynchronously and acts through a two-stage
-synchronizer on ``ring_clk``. The ring reset is ring-wide. The master asserts
+synchronizer on ``ring_clk``. The ring domain enters reset at the 3rd rising
+edge of ``ring_clk`` after ``ring_rst_n`` falls (the 4th where the
+synchronizer's first stage resolves late), and ``ring_out_valid`` falls at
+that edge. The ring reset is ring-wide. The master asserts
 ``ring_rst_n`` of every node together and sends nothing while it is asserted.
 While the ring domain is in reset:
 
@@ -501,8 +514,8 @@ After a joint reset every program reads zero words on version 0. The keys are
 7.5 Minimum reset length
 ------------------------
 
-Every reset pulse, alone or joint, must last at least 100 ns (20 ``ring_clk``
-cycles) at the pins, and the two pulses of a joint reset must overlap for at
+Every reset pulse, alone or joint, must last at least 20 ``ring_clk``
+cycles and at least 100 ns at the pins, and the two pulses of a joint reset must overlap for at
 least 100 ns. The length is set by the slower clock and the chain below,
 counted in ``ring_clk`` cycles of 5 ns.
 
