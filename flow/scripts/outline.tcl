@@ -52,6 +52,20 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows      [expr {round(sqrt($core_area / 2.0) / $row_height)}]
 set height    [expr {$rows * $row_height}]
 set width     [expr {round($core_area / $height / $site_width) * $site_width}]
+utl::report [format "outline: footprint gives a core of %.3f x %.3f um" $width $height]
+
+# Frozen outline
+# The outline derived at the RTL freeze (27d90de) is kept through engineering
+# changes, since the chip's floorplan holds the block's footprint. A change
+# whose footprint moves the starting utilization more than half a point off
+# 48% needs a new outline.
+set rows   359
+set height [expr {$rows * $row_height}]
+set width  [expr {3599 * $site_width}]
+set starting [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+if {abs($starting - 100.0 * $utilization) > 0.5} {
+  utl::error FLW 933 [format "outline: %.2f%% utilization in the frozen outline" $starting]
+}
 
 # Margins of eight rows (2.16 um) to the south and north, and 80 sites
 # (4.32 um) to the west and east
