@@ -246,13 +246,16 @@ Ports                                         Clock    Input, ps Output, ps
 ============================================= ======== ========= ==========
 ``phv_data``, ``phv_program``, ``phv_valid``  core_clk 0 to 400  \-
 ``phv_ready``, ``out_*``                      core_clk \-        0 to 450
-``scan_in``, ``scan_enable``, ``scan_out``    core_clk 0 to 400  0 to 400
+``scan_in``, ``scan_out``                    core_clk 0 to 400  0 to 400
 ``ring_in_valid``, ``ring_in_data``           ring_clk 0 to 2500 \-
 ``ring_out_valid``, ``ring_out_data``         ring_clk \-        0 to 2500
 ============================================= ======== ========= ==========
 
 An input budget is the latest arrival after the clock edge, and an output
-budget is the time left to the top before the next edge. The block's
+budget is the time left to the top before the next edge. ``scan_enable`` is
+low throughout functional operation, and the functional mode holds it there.
+A scan test switches it between shift and capture, and section 8 gives its
+budget. The block's
 sign-off timing drives every input with a ``BUFx4_ASAP7_75t_R`` and loads
 every output with 5 fF. Transitions at the pins must stay within 80 ps on
 signals and 50 ps on the clocks.
@@ -430,7 +433,9 @@ head of the chain, ahead of its lockup latch ``scan_lockup_n``. Shift mode has
 flip-flop passes on its inverted output, and a bit that has passed n
 flip-flops leaves inverted n times. The clock gates are transparent while
 ``scan_enable`` is 1. In shift mode every port has 4.0 ns each way, 40% of
-the period. ``pcu_scan.csv`` gives every chain element in shift order with
+the period. That includes ``scan_enable``, which shift mode times from its
+pin through its buffer tree to every scan flip-flop and clock gate, with
+capture paths at the tester's clock as well. ``pcu_scan.csv`` gives every chain element in shift order with
 its cell and clock. It is traced in the routed database, includes the
 lockup latches and skips the port and hold buffers. No chain ends on the
 first stage of a synchronizer (run r10).

@@ -188,8 +188,9 @@ in the PCU Interface Specification, section 7.5.
 6.3 Modes
 ---------
 
-``func`` is the main mode with ``scan_enable`` at 0. ``shift`` is scan shift
-with ``scan_enable`` at 1 and both clocks at 100 MHz. All flip-flops are on 12
+``func`` is the main mode with ``scan_enable`` at 0. ``shift`` is scan test
+with both clocks at 100 MHz. It times ``scan_enable`` from its pin, since a
+scan test switches it between shift and capture. All flip-flops are on 12
 chains balanced to within one flip-flop, stitched by placement, with a lockup
 latch where a chain passes from one clock to the other. No chain ends on the
 first stage of a synchronizer. The clock gates are ICG cells whose test enable
