@@ -101,8 +101,9 @@ began from 606 markers in v16 and 637 in r16, against 120 in release run
 r14, before the clock passes. In the flow's detailed routing the upper
 nets are special wire, routed round at the default spacing; after the
 restore they are nets with their double-spacing rule, and the repair's
-router meets every signal wire beside them closer than that rule. It rips
-up those signal nets round them, and r16's DRT-1231 (the SI pin of
+router meets every signal wire beside them closer than that rule. That is
+only part of the cause: with the upper wire set aside (probe t17, below)
+the first round still began from 461 markers. r16's DRT-1231 (the SI pin of
 ``u_agent.u_executor.u_masks.g_program[17].bits[2]$_DFF_P_`` without an
 access point) came in the second round of that repair.
 
@@ -119,6 +120,19 @@ Fixes
   pins' cells lose their wires and are routed again, three tries at most,
   following the sign-off tool's notes on closing (``signoff help
   closing``, "asap7, at 20,000 cells and more").
+
+Probe t17 (c662846's filler stage on r16's routed block)
+--------------------------------------------------------
+
+The filler stage ran on a copy of r16's ``5_2_route.odb`` on seven
+threads, with the repair's connectivity stop made non-fatal in the copy,
+since r16's clock ports are open. The repair's routing with the upper
+wire set aside began from 461 markers and reached zero without DRT-1231.
+Four new repeaters without guides were taken out again, as before, and
+their nets routed clean. After the first pass three signal pins read over
+80 ps; the second pass, judged in a fresh session, read three again and
+routed two nets again. The probe ended with the session before its third
+pass, so the stage's outcome on this block is not known.
 
 Pins at 81.0 ps
 ===============
@@ -167,3 +181,10 @@ What is left
 - The four stacks over 0.110 um (0.111 to 0.117 um) of st, p2 and v16.
 - v16's three M4 corner-spacing violations at
   ``clknet_4_6_0_u_align.s3_clk`` (8.078, 30.6 um) were not traced.
+- Release run r17 at c662846 (empty build folder, eight threads) reached
+  detailed routing: global route with zero overflow, setup +10.8 ps,
+  hold +2.7 ps, 472 hold buffers, 65,774 instances; the clock passes
+  routed 415 upper nets with 1,748 pins and none open, 15 stacks over
+  0.110 um (longest 0.153 um) after the second round. The session ended
+  during detailed routing, and the machine's build folder was not kept,
+  so r17 has no later stage.

@@ -114,4 +114,10 @@ r16    7671fe5    det. route \-       \-    \-     \-        0     \-       \-  
 r16    7671fe5    filler     \-       \-    \-     \-        \-    \-       \-       stopped, DRT-1231 (pin access)
 v16    f3e2ba1    det. route \-       \-    \-     \-        1     \-       \-       20 rounds; filler to 0
 v16    f3e2ba1    sign-off   +27.9    \-    \-     \-        \-    \-       \-       FAIL: clock opens; 4 of 416
+p2     36fb5e3    clock pass \-       \-    \-     \-        0     \-       \-       st grt; 0 open, 4 stacks over
+p3     \-         clock pass \-       \-    \-     \-        0     \-       \-       next-track pad gap; 7 stacks
+t17    c662846    filler     \-       \-    \-     \-        0     \-       \-       r16 route; 461 to 0, unfinished
+r17    c662846    global rt. +10.8    0     +2.7   0         \-    65,774   \-       release run, 472 hold buffers
+r17    c662846    clock pass \-       \-    \-     \-        0     \-       \-       415 nets, 0 open, 15 stacks over
+r17    c662846    det. route \-       \-    \-     \-        \-    \-       \-       session ended, not kept
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
