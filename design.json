@@ -66,7 +66,8 @@
       "+test=slots +seed=8",
       "+test=selectors +seed=9",
       "+test=reset_core +seed=11",
-      "+test=reset_ring +seed=12"
+      "+test=reset_ring +seed=12",
+      "+test=reset_entry,dropped_read +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -71,6 +71,7 @@ module pcu_tb;
   localparam int      FAILURE_LIMIT    = 12;
 
   string       test_name;
+  string       test_names [$];
   int          seed;
   real         core_period;
   real         ring_half;
@@ -105,6 +106,19 @@ module pcu_tb;
 
     upper = random32();
     return {upper[20:0], random64()};
+  endfunction
+
+  // Tests named by +test, separated by commas
+  function automatic void split_test_names();
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endfunction
 
   bit finished;
@@ -554,6 +568,100 @@ module pcu_tb;
     accept_history = {accept_history[GUARD_WAIT - 1:0], accepted};
 
     drive_traffic();
+  end
+
+  // ==========================================================================
+  // Outputs at core reset entry
+  // ==========================================================================
+
+  bit entry_check;
+  bit entry_active;
+  bit entry_power_up;
+  int entry_latest;
+  int entry_edges;
+  int entry_low_edge;
+  int entry_count;
+
+  function automatic string entry_name();
+    return entry_power_up ? "power-up reset" : $sformatf("core reset %0d", entry_count);
+  endfunction
+
+  function automatic string nonzero_results();
+    string text;
+
+    text = "";
+    if (out_key_a != '0) text = {text, " key_a"};
+    if (out_key_b != '0) text = {text, " key_b"};
+    if (out_addr_a != '0) text = {text, " addr_a"};
+    if (out_addr_b != '0) text = {text, " addr_b"};
+    if (out_microcode != '0) text = {text, " microcode"};
+    return text;
+  endfunction
+
+  // Edge 1 is the first core_clk edge after the fall. A fall within 0.1 ns of
+  // the next edge may resolve one edge late in the first synchronizer stage,
+  // and entry is then allowed one edge later.
+  always @(negedge core_rst_n) begin : entry_start
+    if (entry_check && !entry_active) begin
+      entry_active   = 1'b1;
+      entry_power_up = 1'b0;
+      entry_edges    = 0;
+      entry_low_edge = 0;
+      entry_latest   = ENTRY_EDGE + 1;
+      if (last_core_edge_time + core_period - $realtime < 0.1) begin
+        entry_latest++;
+      end
+    end
+  end
+
+  always @(posedge core_rst_n) begin : entry_end
+    if (entry_active) begin
+      if (!entry_power_up && entry_low_edge == 0) begin
+        fail($sformatf("%s: phv_ready never sampled low", entry_name()));
+      end
+      entry_active   = 1'b0;
+      entry_power_up = 1'b0;
+      entry_count++;
+    end
+  end
+
+  // phv_ready falls at the entry edge and is first sampled low at the edge
+  // after it. From that sample on, out_valid and every result output must be 0.
+  // At power-up the start state is unknown, and the outputs are judged from
+  // the edge after the entry edge.
+  always @(posedge core_clk) begin : entry_monitor
+    bit    in_reset;
+    string results;
+
+    if (entry_active && core_rst_n == 1'b0) begin
+      entry_edges++;
+      if (!entry_power_up && entry_low_edge == 0 && !phv_ready) begin
+        entry_low_edge = entry_edges;
+        if (entry_edges <= ENTRY_EDGE || entry_edges > entry_latest) begin
+          fail($sformatf("%s: phv_ready first sampled low at edge %0d after core_rst_n fell, edge %0d expected",
+                         entry_name(), entry_edges, ENTRY_EDGE + 1));
+        end
+      end
+
+      if (entry_power_up) begin
+        in_reset = entry_edges > ENTRY_EDGE;
+      end else begin
+        in_reset = entry_low_edge != 0 || entry_edges >= entry_latest;
+      end
+
+      if (in_reset) begin
+        results = nonzero_results();
+        if (phv_ready) begin
+          fail($sformatf("%s: phv_ready high at edge %0d after core_rst_n fell", entry_name(), entry_edges));
+        end
+        if (out_valid || out_ecc_error || results != "") begin
+          fail($sformatf("%s: out_valid %b out_ecc_error %b at edge %0d after core_rst_n fell %s, non-zero results:%s",
+                         entry_name(), out_valid, out_ecc_error, entry_edges,
+                         $sformatf("(phv_ready low from edge %0d)", entry_power_up ? ENTRY_EDGE + 1 : entry_low_edge),
+                         results == "" ? " none" : results));
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -2492,6 +2600,162 @@ module pcu_tb;
       check_counters();
     endtask
 
+    // Core resets under unbroken traffic, core_rst_n falling at spread points of the cycle
+    task automatic test_reset_entry();
+      int resets_before;
+
+      configure_programs(4);
+      set_programs(configured);
+      set_traffic(TRAFFIC_UNBROKEN, 0);
+
+      resets_before = entry_count;
+      for (int i = 0; i < 6; i++) begin
+        repeat (40 + random_below(40)) @(posedge core_clk);
+        #(core_period * (0.1 + 0.16 * i));
+        core_reset_pulse(RESET_MIN_NS + random_below(20));
+        wait_core_ready();
+      end
+      if (entry_count != resets_before + 6) begin
+        fail($sformatf("%0d core resets watched at entry, 6 expected", entry_count - resets_before));
+      end
+
+      set_traffic(TRAFFIC_RANDOM, 20);
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Dropped and aborted READ outcomes
+    // ==========================================================================
+
+    logic [5:0] flawed_program;
+    logic [5:0] scratch_program;
+
+    // READ_REG of active[31:0], then a READ of a corrected word whose outcome a ring reset drops
+    task automatic drop_read_outcome(realtime offset);
+      message_t command;
+      message_t reply;
+      int       tag;
+      realtime  sample_time;
+      bit       delivered;
+
+      read_register(3'd2, 6'(random32()));
+
+      // READ sampled at edge k, ring_rst_n falling at the offset after it
+      command = request(OP_READ, 3'd4, flawed_program, model.active[flawed_program], random64());
+      prepare_command(command);
+      ring_align();
+      sample_time = last_ring_edge_time + 2.0 * ring_period;
+      ring_post(command, tag);
+      #(sample_time + offset - $realtime);
+      ring_reset_pulse(RESET_MIN_NS);
+      if (!sample_time_of.exists(tag) || sample_time_of[tag] > sample_time + 0.002 ||
+          sample_time_of[tag] < sample_time - 0.002) begin
+        fail("bench timing: READ not sampled at the planned edge");
+      end
+      ring_collect(tag, reply, delivered);
+      if (!delivered || reply.status != ACCEPTED) begin
+        fail($sformatf("READ before a ring reset answered %0d (delivered %b), ACCEPTED expected", reply.status, delivered));
+      end
+      finish_command(command);
+
+      // The reset found the READ pending, and its outcome was dropped
+      model.aborted = 1'b1;
+      check_result_kept($sformatf("READ outcome dropped in a ring reset %0.1f ns after its sample edge", offset));
+      clear_aborted();
+    endtask
+
+    // WRITE, WRITE_RAW or ACTIVATE after the drop
+    task automatic command_after_drop(int kind);
+      case (kind)
+        0: begin
+          write_word(3'(random32()), scratch_program, random_data());
+          check_result_kept("WRITE after a dropped READ outcome");
+        end
+        1: begin
+          write_raw(3'(random32()), scratch_program, random64());
+          check_result_kept("WRITE_RAW after a dropped READ outcome");
+        end
+        default: begin
+          activate(scratch_program);
+          if (command_outcome != OUTCOME_INCOMPLETE) fail("ACTIVATE after a ring reset not refused as INCOMPLETE");
+          check_result_kept("ACTIVATE after a dropped READ outcome");
+        end
+      endcase
+    endtask
+
+    // READ waiting for a slot under unbroken traffic, core_rst_n falling at the delay after its reply
+    task automatic abort_waiting_read(realtime delay);
+      message_t    command;
+      message_t    reply;
+      int          tag;
+      realtime     reply_time;
+      bit          delivered;
+      logic [63:0] page;
+      longint      idle_edge;
+
+      set_traffic(TRAFFIC_UNBROKEN, 0);
+      repeat (20) @(posedge core_clk);
+      command = request(OP_READ, 3'(random32()), scratch_program, 1'(random32()), random64());
+      prepare_command(command);
+      ring_align();
+      reply_time = last_ring_edge_time + 5.0 * ring_period;
+      ring_post(command, tag);
+      #(reply_time + delay - $realtime);
+      core_reset_pulse(RESET_MIN_NS);
+      ring_collect(tag, reply, delivered);
+      if (!delivered || reply.status != ACCEPTED) begin
+        fail($sformatf("READ before a core reset answered %0d (delivered %b), ACCEPTED expected", reply.status, delivered));
+      end
+      if (!sample_time_of.exists(tag) || sample_time_of[tag] > reply_time - 3.0 * ring_period + 0.002 ||
+          sample_time_of[tag] < reply_time - 3.0 * ring_period - 0.002) begin
+        fail("bench timing: READ not sampled at the planned edge");
+      end
+
+      // Ended ABORTED, with the result word and decode status as before
+      wait_core_ready();
+      wait_idle(1'b0, page, idle_edge);
+      if (page[5:4] != OUTCOME_ABORTED || !page[3]) begin
+        fail($sformatf("READ waiting for a slot at a core reset %0.1f ns after its reply: STATUS page 1 is %s, %s",
+                       delay, page_text(page), "outcome ABORTED expected"));
+      end
+      finish_command(command);
+      model.outcome = OUTCOME_ABORTED;
+      model.aborted = 1'b1;
+      check_result_kept($sformatf("READ ended ABORTED by a core reset %0.1f ns after its reply", delay));
+      clear_aborted();
+
+      set_traffic(TRAFFIC_RANDOM, 20);
+      write_word(3'(random32()), scratch_program, random_data());
+      check_result_kept("WRITE after a READ ended ABORTED");
+      drain_packets();
+    endtask
+
+    task automatic test_dropped_read();
+      word_t words [MACROS];
+
+      // Program below 32 with one flipped bit in macro 4, to make active[31:0] non-zero
+      set_traffic(TRAFFIC_OFF, 0);
+      do begin
+        flawed_program = unconfigured_program();
+      end while (flawed_program >= 32);
+      configured.push_back(flawed_program);
+      for (int m = 0; m < MACROS; m++) begin
+        words[m] = with_errors(random_data(), m == 4 ? random_below(64) : -1, -1, -1);
+      end
+      plant_program(flawed_program, words);
+      scratch_program = unconfigured_program();
+      configured.push_back(scratch_program);
+      swap_program(scratch_program);
+
+      // Ring reset offsets spread over the three ring cycles up to the outcome
+      for (int round = 0; round < 6; round++) begin
+        drop_read_outcome(0.2 + 2.7 * round);
+        command_after_drop(round % 3);
+        drop_read_outcome(0.2 + 2.7 * ((round + 3) % 6));
+        abort_waiting_read(2.0 + 0.8 * round);
+      end
+    endtask
+
     // Outputs are judged only once the power-up reset has acted
     task automatic run();
       #(30.0);
@@ -2499,17 +2763,21 @@ module pcu_tb;
       ring_armed = 1'b1;
       power_up();
 
-      case (test_name)
-        "workload":    test_workload();
-        "swap":        test_swap();
-        "reset_core":  test_reset_core();
-        "reset_ring":  test_reset_ring();
-        "reset_joint": test_reset_joint();
-        "ecc":         test_ecc();
-        "ring":        test_ring();
-        "selectors":   test_selectors();
-        default:       test_slots();
-      endcase
+      foreach (test_names[i]) begin
+        case (test_names[i])
+          "workload":     test_workload();
+          "swap":         test_swap();
+          "reset_core":   test_reset_core();
+          "reset_ring":   test_reset_ring();
+          "reset_joint":  test_reset_joint();
+          "ecc":          test_ecc();
+          "ring":         test_ring();
+          "selectors":    test_selectors();
+          "reset_entry":  test_reset_entry();
+          "dropped_read": test_dropped_read();
+          default:        test_slots();
+        endcase
+      end
 
       drain_packets();
       repeat (8) @(posedge ring_clk);
@@ -2534,6 +2802,7 @@ module pcu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    split_test_names();
     seed_bits    = 64'(seed);
     random_state = (seed_bits + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
     void'(random32());
@@ -2585,6 +2854,18 @@ module pcu_tb;
     latency_measured    = -1;
     next_tag            = 0;
     chatter             = 1'b0;
+    entry_check         = 1'b0;
+    foreach (test_names[i]) begin
+      if (test_names[i] == "reset_entry") entry_check = 1'b1;
+    end
+
+    // The power-up reset is watched from time 0, with core_rst_n low from the start
+    entry_active        = entry_check;
+    entry_power_up      = entry_check;
+    entry_latest        = ENTRY_EDGE + 1;
+    entry_edges         = 0;
+    entry_low_edge      = 0;
+    entry_count         = 0;
     for (int p = 0; p < PROGRAMS; p++) begin
       switch_window[p] = 0;
       switched_in[p]   = 0;
@@ -2612,21 +2893,27 @@ module pcu_tb;
       fail($sformatf("reference model self-test: %0d known values wrong", self_test_failures));
     end
 
-    case (test_name)
-      "workload":    watchdog_us = 120.0;
-      "swap":        watchdog_us = 200.0;
-      "reset_core":  watchdog_us = 400.0;
-      "reset_ring":  watchdog_us = 400.0;
-      "reset_joint": watchdog_us = 400.0;
-      "ecc":         watchdog_us = 200.0;
-      "ring":        watchdog_us = 200.0;
-      "slots":       watchdog_us = 200.0;
-      "selectors":   watchdog_us = 200.0;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
-      end
-    endcase
+    // Sign-off allows twelve runs, so one run may hold several tests
+    watchdog_us = 0.0;
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload":     watchdog_us += 120.0;
+        "swap":         watchdog_us += 200.0;
+        "reset_core":   watchdog_us += 400.0;
+        "reset_ring":   watchdog_us += 400.0;
+        "reset_joint":  watchdog_us += 400.0;
+        "ecc":          watchdog_us += 200.0;
+        "ring":         watchdog_us += 200.0;
+        "slots":        watchdog_us += 200.0;
+        "selectors":    watchdog_us += 200.0;
+        "reset_entry":  watchdog_us += 100.0;
+        "dropped_read": watchdog_us += 100.0;
+        default: begin
+          fail($sformatf("unknown test %s", test_names[i]));
+          finish_run();
+        end
+      endcase
+    end
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
