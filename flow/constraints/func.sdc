@@ -23,11 +23,16 @@ set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Functional mode, scan enable low for the whole of functional operation
   set_case_analysis 0 [get_ports scan_enable]
+} else {
+  # The implementation flow leaves scan enable free, so that hold repair also
+  # covers the shift paths, and times it from its pin with the scan inputs'
+  # budget below, through its buffer tree to every scan enable. That is
+  # tighter than shift mode (shift.sdc), where sign-off times it. Into the
+  # ring domain it would take the functional crossings' bound, which does not
+  # apply: it switches only in a scan test, with both clocks the tester's and
+  # in phase, and shift mode times it there.
+  set_false_path -from [get_ports scan_enable] -to [get_clocks ring_clk]
 }
-# The implementation flow leaves scan enable free, so that hold repair also
-# covers the shift paths, and times it from its pin with the scan inputs'
-# budget below, through its buffer tree to every scan enable. That is
-# tighter than shift mode (shift.sdc), where sign-off times it.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
