@@ -44,7 +44,7 @@ endef
 
 SYNTH_INPUTS     := design.json $(RTL) flow/config.mk flow/constraints/func.sdc
 OUTLINE_INPUTS   := $(RESULTS)/1_synth.done flow/scripts/outline.tcl
-FLOORPLAN_INPUTS := $(RESULTS)/outline.mk flow/scripts/scan_swap.tcl \
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.done $(RESULTS)/outline.mk flow/scripts/scan_swap.tcl \
                     flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl \
                     flow/scripts/pdn_post.tcl
 GLOBAL_INPUTS    := $(RESULTS)/2_floorplan.done flow/scripts/global_place_pre.tcl flow/scripts/scan_trace.tcl \
