@@ -17,8 +17,10 @@
 #    signal net that loses more than size_eco_wire_bound of transition
 #    along its wire, or whose driver has no larger drive, takes a repeater
 #    instead (step 2b).
-# 3. Routing. The resized cells and the repeaters are legalized with
-#    every other cell locked, the wires of their nets and of the nets in
+# 2c. Hold. In the first pass, hold buffers up to size_eco_hold_margin,
+#    within the setup margin.
+# 3. Routing. The resized cells, the repeaters and the hold buffers are
+#    legalized with every other cell locked, the wires of their nets and of the nets in
 #    the router's remaining markers are removed, and the global router
 #    (incremental) and the detailed router route them again. The block is
 #    extracted again, and steps 2 and 3 run up to twice more on what is
@@ -42,6 +44,7 @@ set ::size_eco_slew_limit   76.0
 set ::size_eco_clock_limit  47.5
 set ::size_eco_iterations   20
 set ::size_eco_passes       3
+set ::size_eco_hold_margin  3.0
 # A signal net whose worst load reads this much more transition (ps) than
 # its driver's output is wire-bound: in release run r11 the AND2x6 driver
 # of _34528_ read 49.8 ps at its output and 87.1 ps at a load 46 um away,
@@ -596,7 +599,6 @@ proc size_eco_detailed_route {args} {
     if {$try == 3 || [llength $pins] == 0} {
       error $message
     }
-    global_route -start_incremental
     set nets {}
     foreach pin [lsort -unique $pins] {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -611,15 +613,14 @@ proc size_eco_detailed_route {args} {
         }
       }
     }
+    # The nets keep their guides. An incremental global route here, after
+    # the router had stopped, crashed in its pin-access update (signal 11
+    # in dbITerm::setAccessPoint, release run r18).
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      set iterm [lindex [$net getITerms] end]
-      $iterm disconnect
-      $iterm connect $net
     }
-    global_route -end_incremental
     size_eco_line "routing: DRT-1231 at [join [lsort -unique $pins] {, }]; [llength $nets] nets of those cells routed again (try [expr {$try + 1}])"
   }
 }
@@ -847,6 +848,28 @@ for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   set resized  [size_eco_resize $sized]
   set inserted [size_eco_repeat $repeat]
   lassign [size_eco_markers $drc_report] marked obstacles
+
+  # Hold, once, before the first routing. Detailed routing took release run
+  # r18 from +2.7 ps of hold at global route to -7.4 ps. The new buffers are
+  # legalized and routed with the rest.
+  if {$pass == 1} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set names [$inst getName] 1
+    }
+    if {[catch {repair_timing -hold -hold_margin $::size_eco_hold_margin -setup_margin $::size_eco_setup_margin} message]} {
+      size_eco_line "hold: repair stopped: $message"
+    }
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $names [$inst getName]]} {
+        dict set inserted [$inst getName] [[$inst getMaster] getName]
+        incr added
+      }
+    }
+    size_eco_line "hold: $added buffers"
+  }
+
   if {[dict size $resized] == 0 && [dict size $inserted] == 0 && [llength $marked] == 0} {
     size_eco_line "pass $pass: no driver to resize or repeat and no marker"
     break
