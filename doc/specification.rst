@@ -392,14 +392,19 @@ slots               slot guard, idle slots, table sizes and wrap (R2, R3, R10)
 11.2 Mutants
 ------------
 
-The sign-off mutant draw is caught at 28 of 30 over all modules and 18 of 20
-in control logic. Four survivors remain, and none can be seen at the ports.
-The correction of data bit 56 of a key layout word changes nothing, because
-that bit is reserved and ignored, and the decode flags do not depend on it.
-Three survivors hold the load enable of a read register high or also set it
-on write cycles. Read data is used only in the cycle after its own read, so
-the extra loads only cost power. The tool's proof did not finish on these
-four at the block's size, so they stand as survivors.
+The sign-off mutant draw is caught at 27 of 30 over all modules and 18 of 20
+in control logic (function checks at f3faf2a). Five survivors remain, and
+none can be seen at the ports. The correction of data bit 56 of a key
+layout word changes nothing, because that bit is reserved and ignored, and
+the decode flags do not depend on it. Three survivors hold the load enable
+of a read register high or also set it on write cycles. Read data is used
+only in the cycle after its own read, so the extra loads only cost power.
+The fifth inverts the executor's READ_REG condition for the decode status,
+which then clears while a READ_REG waits. The ring node takes the status
+only with the DONE outcome of a READ or READ_REG, and that outcome always
+brings a status loaded after the clear, so STATUS never shows it. The
+tool's proof did not finish on these five at the block's size, so they
+stand as survivors.
 
 11.3 Project checks
 -------------------

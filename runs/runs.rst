@@ -120,4 +120,12 @@ t17    c662846    filler     \-       \-    \-     \-        0     \-       \-  
 r17    c662846    global rt. +10.8    0     +2.7   0         \-    65,774   \-       release run, 472 hold buffers
 r17    c662846    clock pass \-       \-    \-     \-        0     \-       \-       415 nets, 0 open, 15 stacks over
 r17    c662846    det. route \-       \-    \-     \-        \-    \-       \-       session ended, not kept
+r18    f183328    global rt. +10.5    0     +2.7   0         \-    65,865   \-       ECO release run, 362 hold buffers
+r18    f183328    clock pass \-       \-    \-     \-        0     \-       \-       417 nets, 0 open, 15 stacks over
+r18b   f183328    global rt. +16.9    0     +3.2   0         \-    66,205   \-       same at six threads, 567 hold buffers
+r18b   f183328    clock pass \-       \-    \-     \-        0     \-       \-       424 nets, 0 open, 9 stacks over
+r18    f183328    det. route \-       \-    \-     \-        0     \-       \-       17 rounds, 417 nets restored
+r18    f183328    filler     +5.8     \-    -7.4   \-        \-    \-       \-       DRT-1231, then signal 11 (retry)
+r18    04da884    filler     +12.3    \-    -7.4   \-        \-    \-       \-       82 hold buffers; same stop
+r18b   04da884    filler     +20.0    \-    -3.9   \-        \-    \-       \-       signal 11 in the repair routing
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

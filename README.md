@@ -50,12 +50,31 @@ give r10's figures where they do not name r14.
 
 ### RTL freeze and outline
 
-The RTL is frozen at commit 27d90de: `rtl/` has not changed since, and
-changes from here on go through an engineering change order. The closure
-work changed no RTL. At the 48% starting utilization the frozen RTL gives a
-die of 202.986 x 101.250 um (20,552 um2) around a core of 194.346 x 96.930
-um. The locked limits hold the die area as a goal (`die_area_um2` at most
-20,553).
+The RTL was frozen at commit 27d90de, and one engineering change order has
+changed it since (83c03ab). That change mends two reset faults at the ports:
+`out_valid` and a result could leave in the first cycle of a core reset, and
+after a ring reset dropped a READ's outcome the next outcome carried that
+READ's word and decode status into STATUS. The bench has a test for each
+(`+test=reset_entry`, `+test=dropped_read`), and each failed on the RTL
+before the change. At the 48% starting utilization the frozen RTL gave a die
+of 202.986 x 101.250 um (20,552 um2) around a core of 194.346 x 96.930 um.
+The change keeps that outline (`flow/scripts/outline.tcl`, 48.03% starting
+utilization with the changed netlist), since the chip's floorplan holds the
+block's footprint. The change also times `scan_enable` from its pin: shift
+mode gives it the 4.0 ns budget of every shift-mode port, and the flow times
+it in the core domain against 400 ps.
+
+**The change is not laid out yet.** Release run r18 (f183328 to detailed
+routing, filler stage at 04da884; `runs/r18_release.rst`) routed the changed
+block to zero markers and stopped in the filler stage, where the repair's
+router stopped with DRT-1231 on an untouched flip-flop and its retry crashed
+(signal 11). r18 has no final block, sign-off or views, so release 1.1 and
+every layout figure below are of the RTL before the change. On the changed
+RTL the sign-off command's function checks passed (f3faf2a, `make
+ci-function`): bench 16 of 16 runs, coverage 100% of lines and branches,
+mutants 27 of 30 and 18 of 20 (one new survivor, PCU specification section
+11.2). The locked limits hold the die area as a goal
+(`die_area_um2` at most 20,553).
 
 ## Targets and results
 
@@ -108,7 +127,12 @@ and the bench; the project's SLVT share, aging slack, clock transition at
 every tree pin, floorplan rules, scan shift and four-state reset checks
 with their bad inputs (r14); the hand-off views with their checks (r14).
 
-Open (the one row of `signoff/pending`):
+Open (the one row of `signoff/pending`, and the change above):
+
+- The reset-fault change of 83c03ab and the `scan_enable` timing are not
+  laid out or signed off: release run r18 stopped in the filler stage
+  (`runs/r18_release.rst`). The repair's DRT-1231 retry needs a new
+  session from the written database.
 
 - Clock layers (project check, fails): 402 of 416 upper clock nets have
   pin-access wire off M6 and M7 in r14. Five attempts are recorded
