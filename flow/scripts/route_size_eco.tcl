@@ -563,6 +563,52 @@ proc size_eco_markers {report} {
   return [list $marked $obstacles]
 }
 
+# The router's pin-access catalog, cleared before each detailed route of
+# the repair so that the router computes the access of every pin afresh,
+# as on a placed block. The routed database keeps, for each cell, an index
+# into access patterns stored on its master's pins, written by the flow's
+# detailed routing. The threshold swaps, the resizing and the new cells of
+# this stage leave cells whose index does not match what their (new)
+# master's pins hold. With that catalog in place, release run r18's repair
+# stopped with DRT-1231 on a flip-flop that the repair had not touched, and
+# the router crashed (signal 11 in dbITerm::setAccessPoint, called from
+# the router's write-back of access points) in r18, in its retry, and in
+# r18b's first routing of the repair. The router recomputed pin access for
+# every unique cell in each of those runs anyway, so only the stale
+# catalog goes; no shape changes.
+proc size_eco_clear_access {} {
+  set block   [ord::get_db_block]
+  set highest -1
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    if {$index > $highest} {
+      set highest $index
+    }
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  set pins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $highest} {incr index} {
+          $mpin clearPinAccess $index
+        }
+        incr pins
+      }
+    }
+  }
+  # The ports' access points belong to the block; those of the masters'
+  # pins went with clearPinAccess, so the list is read after it.
+  set ports 0
+  foreach access [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access
+    incr ports
+  }
+  size_eco_line "routing: pin-access catalog cleared (indices 0 to $highest on $pins pins of [dict size $masters] masters, $ports port access points)"
+}
+
 # The detailed router, tried again where it stops with DRT-1231 (a pin
 # without access point). Release run r16 stopped so in the first pass's
 # second round, at the SI pin of a flip-flop whose net the pass had not
@@ -584,6 +630,7 @@ proc size_eco_detailed_route {args} {
   cr_init
   set upper [cr_upper_nets]
   for {set try 1} {1} {incr try} {
+    size_eco_clear_access
     set aside [cr_set_aside $upper]
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} message]
