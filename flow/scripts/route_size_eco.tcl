@@ -64,6 +64,8 @@ set ::size_eco_spef     $vt_eco_spef
 set ::size_eco_hold_min $vt_eco_hold_min
 set ::size_eco_report   [open $::env(REPORTS_DIR)/5_3_size_eco.rpt w]
 
+source [file join [file dirname [file normalize [info script]]] access_catalog.tcl]
+
 source [file join [file dirname [file normalize [info script]]] slew_scan.tcl]
 
 proc size_eco_line {line} {
@@ -563,113 +565,83 @@ proc size_eco_markers {report} {
   return [list $marked $obstacles]
 }
 
-# The router's pin-access catalog, cleared before each detailed route of
-# the repair so that the router computes the access of every pin afresh,
-# as on a placed block. The routed database keeps, for each cell, an index
-# into access patterns stored on its master's pins, written by the flow's
-# detailed routing. The threshold swaps, the resizing and the new cells of
-# this stage leave cells whose index does not match what their (new)
-# master's pins hold. With that catalog in place, release run r18's repair
-# stopped with DRT-1231 on a flip-flop that the repair had not touched, and
-# the router crashed (signal 11 in dbITerm::setAccessPoint, called from
-# the router's write-back of access points) in r18, in its retry, and in
-# r18b's first routing of the repair. The router recomputed pin access for
-# every unique cell in each of those runs anyway, so only the stale
-# catalog goes; no shape changes.
-proc size_eco_clear_access {} {
-  set block   [ord::get_db_block]
-  set highest -1
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    set index [$inst getPinAccessIdx]
-    if {$index > $highest} {
-      set highest $index
-    }
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    $inst setPinAccessIdx -1
-  }
-  set pins 0
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index <= $highest} {incr index} {
-          $mpin clearPinAccess $index
-        }
-        incr pins
-      }
-    }
-  }
-  # The ports' access points belong to the block; those of the masters'
-  # pins went with clearPinAccess, so the list is read after it.
-  set ports 0
-  foreach access [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access
-    incr ports
-  }
-  size_eco_line "routing: pin-access catalog cleared (indices 0 to $highest on $pins pins of [dict size $masters] masters, $ports port access points)"
-}
-
-# The detailed router, tried again where it stops with DRT-1231 (a pin
-# without access point). Release run r16 stopped so in the first pass's
-# second round, at the SI pin of a flip-flop whose net the pass had not
-# routed again (runs/r16_release.rst). The sign-off tool's notes on closing
-# (signoff help closing, "asap7, at 20,000 cells and more") give that stop
-# on untouched nets and its cure: take off those nets' wires too and route
-# again. Each try takes off the wires of every signal net of the named
-# pins' cells; the third stop ends the stage.
+# The detailed router on the repaired block. Release runs r16 and r18
+# stopped here with DRT-1231 (a pin without access point) on cells that the
+# repair had not touched, and in r18 neither a second try in the same
+# session nor one after an incremental global route came to a result
+# (size_eco_access.tcl). Before the route, a child session therefore runs
+# the router's pin access on the block as it stands and names the nets
+# with a pin whose preferred access points moved; their wires are taken
+# off and routed again from their guides, as the sign-off tool's notes on
+# closing (signoff help closing, "asap7, at 20,000 cells and more") give
+# for nets named by DRT-1231. The pin-access catalog is then cleared
+# (access_catalog.tcl) and the router runs once; a stop ends the stage,
+# with the database written for study.
 #
-# The upper clock nets' fixed wire is set aside as special wire for each
-# try, as in the flow's detailed routing (flow/scripts/clock_route.tcl):
+# The upper clock nets' fixed wire is set aside as special wire for the
+# route, as in the flow's detailed routing (flow/scripts/clock_route.tcl):
 # as nets with their double-spacing rule, they met the signal wire that
 # had been routed against the special wire at the default spacing, and the
 # router began from 606 markers in variant v16 and 637 in release run r16
 # (120 in release run r14, before the clock passes), ripping up signal
-# nets round them; r16's DRT-1231 came in that repair.
-proc size_eco_detailed_route {args} {
+# nets round them.
+proc size_eco_detailed_route {label args} {
   set block [ord::get_db_block]
   cr_init
   set upper [cr_upper_nets]
-  for {set try 1} {1} {incr try} {
-    size_eco_clear_access
-    set aside [cr_set_aside $upper]
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set output [utl::teeStringEnd]
-    cr_check_connected [cr_take_back $aside] "eco routing"
-    if {!$failed} {
-      return
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      lappend pins $pin
-    }
-    if {$try == 3 || [llength $pins] == 0} {
-      error $message
-    }
-    set nets {}
-    foreach pin [lsort -unique $pins] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "route_size_eco: no cell for pin $pin of DRT-1231"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-            && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
+
+  set odb $::env(RESULTS_DIR)/5_3_size_eco_access.odb
+  set out $::env(RESULTS_DIR)/5_3_size_eco_access_$label.tsv
+  set log $::env(LOG_DIR)/5_3_size_eco_access_$label.log
+  write_db $odb
+  file delete $out
+  set ::env(ACCESS_ODB) $odb
+  set ::env(ACCESS_OUT) $out
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::pcu_eco_scripts size_eco_access.tcl] >& $log
+  file delete $odb
+  set names   {}
+  set summary {}
+  if {[file exists $out]} {
+    set handle [open $out]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      set fields [split $line "\t"]
+      switch -- [lindex $fields 0] {
+        net     { lappend names [lindex $fields 1] }
+        summary { set summary [lrange $fields 1 4] }
       }
     }
-    # The nets keep their guides. An incremental global route here, after
-    # the router had stopped, crashed in its pin-access update (signal 11
-    # in dbITerm::setAccessPoint, release run r18).
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    size_eco_line "routing: DRT-1231 at [join [lsort -unique $pins] {, }]; [llength $nets] nets of those cells routed again (try [expr {$try + 1}])"
+    close $handle
   }
+  if {[llength $summary] != 4} {
+    utl::error FLW 964 "route_size_eco: the pin-access session wrote no summary ($log)"
+  }
+  lassign $summary compared changed missing listed
+  set taken 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 965 "route_size_eco: no net $name from the pin-access session"
+    }
+    if {[pcu_wired_signal $net] && [lsearch -exact $upper $net] < 0} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  size_eco_line "routing: pin access moved on $changed of $compared wired pins ($missing not recorded); $taken of $listed nets routed again from their guides"
+
+  lassign [pcu_clear_access] highest pins ports
+  size_eco_line "routing: pin-access catalog cleared (indices 0 to $highest on $pins master pins, $ports port access points)"
+  set aside [cr_set_aside $upper]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    write_db $::env(RESULTS_DIR)/5_3_size_eco_stopped_$label.odb
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
+    utl::error FLW 966 "route_size_eco: the detailed router stopped ($message) [join $pins {; }]"
+  }
+  cr_check_connected [cr_take_back $aside] "eco routing"
 }
 
 # The clock passes' procedures (cr_set_aside, cr_take_back, the
@@ -777,7 +749,7 @@ proc size_eco_route {pass resized marked obstacles} {
   if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
-  size_eco_detailed_route {*}$args
+  size_eco_detailed_route $pass {*}$args
   foreach obstruction $blocked {
     odb::dbObstruction_destroy $obstruction
   }
@@ -854,7 +826,7 @@ proc size_eco_route {pass resized marked obstacles} {
     set report $::env(REPORTS_DIR)/5_3_size_eco_drc_${pass}b.rpt
     file delete $report
     lset args 1 $report
-    size_eco_detailed_route {*}$args
+    size_eco_detailed_route ${pass}b {*}$args
     set markers 0
     if {[file exists $report]} {
       set handle [open $report]
