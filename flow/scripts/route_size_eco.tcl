@@ -607,8 +607,10 @@ proc size_eco_detailed_route {label args} {
     foreach line [split [string trim [read $handle]] "\n"] {
       set fields [split $line "\t"]
       switch -- [lindex $fields 0] {
+        pin     { size_eco_line "  access  [join [lrange $fields 1 end] { | }]" }
         net     { lappend names [lindex $fields 1] }
         summary { set summary [lrange $fields 1 4] }
+        default { utl::error FLW 967 "route_size_eco: unread line from the pin-access session: $line" }
       }
     }
     close $handle

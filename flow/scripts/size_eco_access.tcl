@@ -21,9 +21,14 @@
 # This session records each pin's preferred access points, clears the
 # catalog (access_catalog.tcl), sets the upper clock wire aside as the
 # repair's routing does, runs the router's pin access and writes ACCESS_OUT:
-#   net <name>      for each wired signal net with a pin whose preferred
-#                   access points changed or were not recorded
+#   pin <cell/pin> <points before> <points after>
+#                   for each pin on a wired signal net whose preferred access
+#                   points changed, or which had none recorded and has some
+#                   now ("x y layer" in the cell's frame)
+#   net <name>      for each net of those pins
 #   summary <pins compared> <pins changed> <pins not recorded> <nets>
+# A pin without preferred access points before and after (the memories'
+# pins) counts as unchanged.
 
 source [file join $::env(SCRIPTS_DIR) util.tcl]
 read_db $::env(ACCESS_ODB)
@@ -43,6 +48,7 @@ set compared 0
 set changed  0
 set missing  0
 set nets     [dict create]
+set moved    {}
 dict for {key old} $before {
   set slash [string last / $key]
   set inst  [$block findInst [string range $key 0 [expr {$slash - 1}]]]
@@ -56,16 +62,22 @@ dict for {key old} $before {
     lappend new "[join [$access getPoint]] [[$access getLayer] getName]"
   }
   incr compared
-  if {[llength $old] == 0} {
-    incr missing
-  } elseif {[lsort $new] ne $old} {
-    incr changed
-  } else {
+  set new [lsort $new]
+  if {$new eq $old} {
     continue
   }
+  if {[llength $old] == 0} {
+    incr missing
+  } else {
+    incr changed
+  }
   dict set nets [[$iterm getNet] getName] 1
+  lappend moved [join [list pin $key $old $new] "\t"]
 }
 set handle [open $::env(ACCESS_OUT) w]
+foreach line $moved {
+  puts $handle $line
+}
 foreach name [dict keys $nets] {
   puts $handle "net\t$name"
 }
