@@ -57,7 +57,7 @@ GRT_INPUTS       := $(RESULTS)/4_cts.done flow/scripts/global_route_pre.tcl flow
 ROUTE_INPUTS     := $(RESULTS)/5_1_grt.done flow/scripts/clock_route.tcl flow/checks/clock_tree.tcl
 FILL_INPUTS      := $(RESULTS)/5_2_route.done flow/scripts/fill_pre.tcl flow/scripts/route_vt_eco.tcl \
                     flow/scripts/route_size_eco.tcl flow/scripts/size_eco_judge.tcl flow/scripts/slew_scan.tcl \
-                    flow/scripts/clock_route.tcl flow/scripts/access_catalog.tcl flow/scripts/size_eco_access.tcl \
+                    flow/scripts/clock_route.tcl flow/scripts/access_catalog.tcl flow/scripts/size_eco_trial.tcl \
                     flow/checks/clock_tree.tcl flow/scripts/net_names.tcl
 FINISH_INPUTS    := $(RESULTS)/5_route.done flow/scripts/final_report_pre.tcl flow/scripts/net_names.tcl
 

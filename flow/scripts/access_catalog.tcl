@@ -2,10 +2,9 @@
 # access_catalog.tcl  The detailed router's pin-access catalog on a routed block
 # ============================================================================
 # Procedures for the routed-block repair (route_size_eco.tcl) and its
-# child session (size_eco_access.tcl). The routed database keeps, for each
-# cell, an index into access patterns stored on its master's pins, and for
-# each pin of a cell its preferred access points, as the flow's detailed
-# routing wrote them.
+# trial sessions (size_eco_trial.tcl). The routed database keeps, for each
+# cell, an index into access patterns stored on its master's pins, as the
+# flow's detailed routing wrote them.
 
 # The catalog is cleared, so that the router computes the access of every
 # pin afresh, as on a placed block. Returns {highest index, master pins,
@@ -54,23 +53,24 @@ proc pcu_wired_signal {net} {
                 && [$net getWire] ne "NULL"}]
 }
 
-# The preferred access points of every cell pin on a wired signal net, as a
-# dict from "cell/pin" to a sorted list of "x y layer" in the cell's own
-# frame. Read before the catalog is cleared, whose access points the pins'
-# entries name.
-proc pcu_pref_points {} {
-  set points [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {![pcu_wired_signal [$iterm getNet]]} {
-        continue
-      }
-      set list {}
-      foreach access [$iterm getPrefAccessPoints] {
-        lappend list "[join [$access getPoint]] [[$access getLayer] getName]"
-      }
-      dict set points "[$inst getName]/[[$iterm getMTerm] getName]" [lsort $list]
+# The wires of the named nets are taken off; the nets keep their guides.
+# A name that the block lacks stops the caller. Returns the count of wires
+# taken off.
+proc pcu_take_off_wires {names} {
+  set block [ord::get_db_block]
+  set taken 0
+  foreach name $names {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to take the wire off"
+    }
+    if {[pcu_wired_signal $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
-  return $points
+  return $taken
 }

@@ -567,16 +567,16 @@ proc size_eco_markers {report} {
 
 # The detailed router on the repaired block. Release runs r16 and r18
 # stopped here with DRT-1231 (a pin without access point) on cells that the
-# repair had not touched, and in r18 neither a second try in the same
-# session nor one after an incremental global route came to a result
-# (size_eco_access.tcl). Before the route, a child session therefore runs
-# the router's pin access on the block as it stands and names the nets
-# with a pin whose preferred access points moved; their wires are taken
-# off and routed again from their guides, as the sign-off tool's notes on
-# closing (signoff help closing, "asap7, at 20,000 cells and more") give
-# for nets named by DRT-1231. The pin-access catalog is then cleared
-# (access_catalog.tcl) and the router runs once; a stop ends the stage,
-# with the database written for study.
+# repair had not touched, and once stopped the router cannot route again in
+# the same session (size_eco_trial.tcl). Before the route, trials in child
+# sessions route the block as it stands; each pin that stops a trial sends
+# the signal nets of its cell to be taken off and routed again from their
+# guides, as the sign-off tool's notes on closing (signoff help closing,
+# "asap7, at 20,000 cells and more") give for nets named by DRT-1231, and
+# the next trial starts with them off. Once a trial has routed, this
+# session takes the same nets off and routes the same block; a stop here
+# ends the stage, with the database written for study. The pin-access
+# catalog is cleared for each route (access_catalog.tcl).
 #
 # The upper clock nets' fixed wire is set aside as special wire for the
 # route, as in the flow's detailed routing (flow/scripts/clock_route.tcl):
@@ -585,55 +585,78 @@ proc size_eco_markers {report} {
 # router began from 606 markers in variant v16 and 637 in release run r16
 # (120 in release run r14, before the clock passes), ripping up signal
 # nets round them.
+set ::size_eco_trials 4
 proc size_eco_detailed_route {label args} {
   set block [ord::get_db_block]
   cr_init
   set upper [cr_upper_nets]
 
-  set odb $::env(RESULTS_DIR)/5_3_size_eco_access.odb
-  set out $::env(RESULTS_DIR)/5_3_size_eco_access_$label.tsv
-  set log $::env(LOG_DIR)/5_3_size_eco_access_$label.log
+  set odb   $::env(RESULTS_DIR)/5_3_size_eco_trial.odb
+  set list  $::env(RESULTS_DIR)/5_3_size_eco_trial_$label.nets
+  set out   $::env(RESULTS_DIR)/5_3_size_eco_trial_$label.tsv
+  set names {}
   write_db $odb
-  file delete $out
-  set ::env(ACCESS_ODB) $odb
-  set ::env(ACCESS_OUT) $out
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [file join $::pcu_eco_scripts size_eco_access.tcl] >& $log
-  file delete $odb
-  set names   {}
-  set summary {}
-  if {[file exists $out]} {
-    set handle [open $out]
-    foreach line [split [string trim [read $handle]] "\n"] {
-      set fields [split $line "\t"]
-      switch -- [lindex $fields 0] {
-        pin     { size_eco_line "  access  [join [lrange $fields 1 end] { | }]" }
-        net     { lappend names [lindex $fields 1] }
-        summary { set summary [lrange $fields 1 4] }
-        default { utl::error FLW 967 "route_size_eco: unread line from the pin-access session: $line" }
+  for {set trial 1} {1} {incr trial} {
+    set handle [open $list w]
+    puts $handle [join $names "\n"]
+    close $handle
+    file delete $out
+    set log $::env(LOG_DIR)/5_3_size_eco_trial_${label}_$trial.log
+    set ::env(TRIAL_ODB)  $odb
+    set ::env(TRIAL_NETS) $list
+    set ::env(TRIAL_OUT)  $out
+    set ::env(TRIAL_ARGS) [lreplace $args 1 1 $::env(REPORTS_DIR)/5_3_size_eco_trial_$label.rpt]
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join $::pcu_eco_scripts size_eco_trial.tcl] >& $log
+    set pins    {}
+    set verdict ""
+    if {[file exists $out]} {
+      set handle [open $out]
+      foreach line [split [string trim [read $handle]] "\n"] {
+        set fields [split $line "\t"]
+        switch -- [lindex $fields 0] {
+          pin     { lappend pins [lindex $fields 1] }
+          verdict { set verdict [lindex $fields 1] }
+          default { utl::error FLW 967 "route_size_eco: unread line from the routing trial: $line" }
+        }
+      }
+      close $handle
+    }
+    if {$verdict eq "routed"} {
+      size_eco_line "routing: trial $trial routed, with [llength $names] nets taken off"
+      break
+    }
+    if {$verdict ne "stopped" || [llength $pins] == 0} {
+      utl::error FLW 964 "route_size_eco: routing trial $trial gave no verdict or no pin ($log)"
+    }
+    if {$trial == $::size_eco_trials} {
+      utl::error FLW 968 "route_size_eco: routing trial $trial stopped at [join $pins {, }]; no trial is left"
+    }
+    set added 0
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 965 "route_size_eco: no cell for pin $pin of DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[pcu_wired_signal $net] && [lsearch -exact $upper $net] < 0
+            && [lsearch -exact $names [$net getName]] < 0} {
+          lappend names [$net getName]
+          incr added
+        }
       }
     }
-    close $handle
-  }
-  if {[llength $summary] != 4} {
-    utl::error FLW 964 "route_size_eco: the pin-access session wrote no summary ($log)"
-  }
-  lassign $summary compared changed missing listed
-  set taken 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 965 "route_size_eco: no net $name from the pin-access session"
-    }
-    if {[pcu_wired_signal $net] && [lsearch -exact $upper $net] < 0} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
+    size_eco_line "routing: trial $trial stopped with DRT-1231 at [join [lsort -unique $pins] {, }]; $added nets of those cells to be taken off"
+    if {$added == 0} {
+      utl::error FLW 969 "route_size_eco: DRT-1231 at [join $pins {, }], whose nets are off already"
     }
   }
-  size_eco_line "routing: pin access moved on $changed of $compared wired pins ($missing not recorded); $taken of $listed nets routed again from their guides"
+  file delete $odb
 
+  set taken [pcu_take_off_wires $names]
   lassign [pcu_clear_access] highest pins ports
-  size_eco_line "routing: pin-access catalog cleared (indices 0 to $highest on $pins master pins, $ports port access points)"
+  size_eco_line "routing: $taken nets taken off; pin-access catalog cleared (indices 0 to $highest on $pins master pins, $ports port access points)"
   set aside [cr_set_aside $upper]
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$args} message]
@@ -641,7 +664,7 @@ proc size_eco_detailed_route {label args} {
   if {$failed} {
     write_db $::env(RESULTS_DIR)/5_3_size_eco_stopped_$label.odb
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
-    utl::error FLW 966 "route_size_eco: the detailed router stopped ($message) [join $pins {; }]"
+    utl::error FLW 966 "route_size_eco: the detailed router stopped after a trial had routed ($message) [join $pins {; }]"
   }
   cr_check_connected [cr_take_back $aside] "eco routing"
 }
