@@ -1,10 +1,10 @@
 # ============================================================================
-# access_catalog.tcl  The detailed router's pin-access catalog on a routed block
+# access_catalog.tcl  The detailed router's pin access and guides on a routed block
 # ============================================================================
 # Procedures for the routed-block repair (route_size_eco.tcl) and its
 # trial sessions (size_eco_trial.tcl). The routed database keeps, for each
 # cell, an index into access patterns stored on its master's pins, as the
-# flow's detailed routing wrote them.
+# flow's detailed routing wrote them, and each net's global-route guides.
 
 # The catalog is cleared, so that the router computes the access of every
 # pin afresh, as on a placed block. Returns {highest index, master pins,
@@ -73,4 +73,63 @@ proc pcu_take_off_wires {names} {
     }
   }
   return $taken
+}
+
+# Guides for a net that the incremental global router left without any:
+# release run r18's repair had 7 of 225 new or touched nets so (three
+# repeater nets and four hold-buffer nets, runs/r18_release.rst); the
+# detailed router leaves such a net without wire, and the hold buffers'
+# nets then stopped the stage (FLW-0961). Each pin's routing cell gets an
+# M1 guide to M2, as the global router gives a pin, and the routing cells
+# spanned by all pins get an M2 guide, an M2-to-M3 guide and an M3 guide,
+# so that the detailed router may go anywhere within the pins' box on M2
+# and M3. Returns the count of guides.
+proc pcu_box_guides {net} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set grid  [$block getGCellGrid]
+  set xs    [$grid getGridX]
+  set ys    [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die   [$block getDieArea]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend cells [list [expr {($cx - [lindex $xs 0]) / $step_x}] [expr {($cy - [lindex $ys 0]) / $step_y}]]
+  }
+  if {[llength $cells] < 2} {
+    return 0
+  }
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set rect  [odb::Rect]
+  set count 0
+  set x0 1e9
+  set y0 1e9
+  set x1 -1
+  set y1 -1
+  foreach cell [lsort -unique $cells] {
+    lassign $cell ix iy
+    set x0 [expr {min($x0, $ix)}]
+    set y0 [expr {min($y0, $iy)}]
+    set x1 [expr {max($x1, $ix)}]
+    set y1 [expr {max($y1, $iy)}]
+    $rect init [expr {[lindex $xs 0] + $ix * $step_x}] [expr {[lindex $ys 0] + $iy * $step_y}] \
+      [expr {min([$die xMax], [lindex $xs 0] + ($ix + 1) * $step_x)}] \
+      [expr {min([$die yMax], [lindex $ys 0] + ($iy + 1) * $step_y)}]
+    [odb::dbGuide_create $net $m1 $m2 $rect 0] setIsConnectedToTerm 1
+    incr count
+  }
+  $rect init [expr {[lindex $xs 0] + $x0 * $step_x}] [expr {[lindex $ys 0] + $y0 * $step_y}] \
+    [expr {min([$die xMax], [lindex $xs 0] + ($x1 + 1) * $step_x)}] \
+    [expr {min([$die yMax], [lindex $ys 0] + ($y1 + 1) * $step_y)}]
+  foreach {layer via} [list $m2 $m2 $m2 $m3 $m3 $m3] {
+    odb::dbGuide_create $net $layer $via $rect 0
+    incr count
+  }
+  return $count
 }

@@ -762,7 +762,11 @@ proc size_eco_route {pass resized marked obstacles} {
     }
   }
   if {[llength $unguided] > 0} {
-    size_eco_line "routing: [llength $unguided] nets without guides: $unguided"
+    set guides 0
+    foreach name $unguided {
+      incr guides [pcu_box_guides [$block findNet $name]]
+    }
+    size_eco_line "routing: [llength $unguided] nets without guides: $unguided; $guides guides drawn over their pins' box (access_catalog.tcl)"
   }
 
   set report $::env(REPORTS_DIR)/5_3_size_eco_drc_$pass.rpt
