@@ -413,6 +413,83 @@ proc size_eco_clear_of_macros {x y} {
   return [list $x $y]
 }
 
+# The net at the head of a chain of non-inverting buffers that ends at net
+proc size_eco_buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# Far loads of a wire-bound net whose slack leaves no room for a repeater
+# move to the nearest buffer output of the same buffer tree (the same net
+# at the head of non-inverting buffers), where that buffer stands at most
+# half as far from the load as the net's driver; loads on buffers stay.
+# In release run r18 the repair kept load_slew39759, whose net reached two
+# clock gates' SE pins about 90 um from the driver, at 120.9 ps (far loads
+# at 11.7 ps of setup slack), while scan-enable tree buffers stood 7 and
+# 24 um from those pins. The old and new nets are routed again with the
+# pass's other nets (::size_eco_moved_nets). Returns the count moved.
+proc size_eco_move_loads {net far} {
+  set block [ord::get_db_block]
+  set root  [size_eco_buffer_root $net]
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || $out eq $net || [llength [$out getBTerms]] > 0} {
+      continue
+    }
+    if {[size_eco_buffer_root $out] eq $root} {
+      lassign [[$inst findITerm Y] getAvgXY] found x y
+      lappend candidates [list $out $x $y]
+    }
+  }
+  set moved 0
+  foreach iterm $far {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found lx ly
+    set limit [expr {(abs($lx - $dx) + abs($ly - $dy)) / 2.0}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate out x y
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$d <= $limit} {
+        set limit $d
+        set best $out
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    foreach touched [list $net $best] {
+      if {[lsearch -exact $::size_eco_moved_nets $touched] < 0} {
+        lappend ::size_eco_moved_nets $touched
+      }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    size_eco_line [format "  moved   %-40s from %s to %s, %.1f um from its driver" [$iterm getName] \
+      [$net getName] [$best getName] [expr {$limit / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+
 proc size_eco_repeat {drivers} {
   set block    [ord::get_db_block]
   set master   [[ord::get_db] findMaster $::size_eco_repeater_master]
@@ -467,7 +544,9 @@ proc size_eco_repeat {drivers} {
       continue
     }
     if {$slack ne "" && $slack < $::size_eco_repeater_slack} {
-      size_eco_line [format "  kept    %-40s %5.1f ps, far loads at %.1f ps of setup slack" $name $slew $slack]
+      set moved [size_eco_move_loads $net $far]
+      size_eco_line [format "  kept    %-40s %5.1f ps, far loads at %.1f ps of setup slack; %d of %d far loads moved" \
+        $name $slew $slack $moved [llength $far]]
       continue
     }
     set px [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
@@ -892,10 +971,16 @@ proc size_eco_bare_nets {} {
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   size_eco_line "pass $pass"
+  set ::size_eco_moved_nets {}
   lassign [size_eco_sort [size_eco_drivers "judged"]] sized repeat
   set resized  [size_eco_resize $sized]
   set inserted [size_eco_repeat $repeat]
   lassign [size_eco_markers $drc_report] marked obstacles
+  foreach net $::size_eco_moved_nets {
+    if {[lsearch -exact $marked $net] < 0} {
+      lappend marked $net
+    }
+  }
 
   # Hold, once, before the first routing. Detailed routing took release run
   # r18 from +2.7 ps of hold at global route to -7.4 ps. The new buffers are
