@@ -33,10 +33,12 @@ model = ["model/fakeram7_128x64.sv"]
 # Crossings
 # ----------------------------------------------------------------------------
 
+# Both modes: the shift constraints time scan_enable from its pin instead
+# of holding it at 1, so the crossings search holds it at 0 in shift mode
+# as well ([[inserted]] below) and finds the functional reset paths there.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized in both domains"
 
 [[crossing]]
@@ -50,12 +52,6 @@ from   = ["u_agent.u_node.command_opcode", "u_agent.u_node.command_macro", "u_ag
           "u_agent.u_node.command_version", "u_agent.u_node.command_data", "u_agent.u_executor.result_word",
           "u_agent.u_executor.result_status", "u_agent.u_executor.result_outcome"]
 reason = "command and result words held stable until their toggle has crossed"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_*"]
-modes  = ["shift"]
-reason = "scan shift passes from ring_clk to core_clk through a lockup latch; the tester drives both clocks in phase"
 
 # ----------------------------------------------------------------------------
 # Scan
