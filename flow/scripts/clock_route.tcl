@@ -331,6 +331,83 @@ proc cr_wire_nodes {wire} {
   return $nodes
 }
 
+# The router's patches of a wire (RECT entries, which it adds where a via's
+# pad is short of a layer's minimum area), each {layer x0 y0 x1 y1}. The
+# path iterator that the other procedures read skips them: rewritten from
+# its shapes, every upper net of release run r18 lost the patches of its
+# stacks, and sign-off's routing check found 4,881 minimum-area breaks on
+# M2 to M5 at the stacks (and the deck 262 breaks of V1.M2.EN.2). The
+# decoder gives each patch's layer and point, the raw codes its offsets.
+proc cr_wire_patches {wire} {
+  set places  {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_RECT} {
+      lappend places [list [$decoder getLayer] {*}[$decoder getPoint]]
+    }
+  }
+  # Raw opcodes: the low five bits; RECT (14) holds the first offset and
+  # three operands (11) the others
+  set offsets {}
+  set length  [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} {
+      continue
+    }
+    set values [list [$wire getData $i]]
+    for {set j 1} {$j <= 3} {incr j} {
+      if {$i + $j >= $length || ([$wire getOpcode [expr {$i + $j}]] & 31) != 11} {
+        cr_fail "patch at code $i of wire [$wire getId] without its three operands"
+      }
+      lappend values [$wire getData [expr {$i + $j}]]
+    }
+    lappend offsets $values
+    incr i 3
+  }
+  if {[llength $places] != [llength $offsets]} {
+    cr_fail "wire [$wire getId]: [llength $places] patches decoded, [llength $offsets] in its codes"
+  }
+  set patches {}
+  foreach place $places offset $offsets {
+    lassign $place layer x y
+    lassign $offset dx0 dy0 dx1 dy1
+    lappend patches [list $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+      [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+  }
+  return $patches
+}
+
+# The number of patches that no shape of a wire (its wire shapes, via
+# pads and patches) covers
+proc cr_patches_lost {patches wire} {
+  set shapes [lmap shape [cr_wire_shapes $wire] {lrange $shape 0 4}]
+  foreach patch [cr_wire_patches $wire] {
+    lappend shapes [list [[lindex $patch 0] getName] {*}[lrange $patch 1 4]]
+  }
+  set lost 0
+  foreach patch $patches {
+    lassign $patch layer x0 y0 x1 y1
+    set name    [$layer getName]
+    set covered 0
+    foreach shape $shapes {
+      lassign $shape other a0 b0 a1 b1
+      if {$other eq $name && $a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      incr lost
+    }
+  }
+  return $lost
+}
+
 # A pin's metal boxes in block coordinates, for the orientations of
 # standard cells
 proc cr_iterm_boxes {iterm} {
@@ -469,7 +546,7 @@ proc cr_check_connected {nets label} {
 }
 
 # Rewrites a net's wire with each M6 track's shapes as one run, cut at the
-# vias on it. The merged wire holds pads, upper wire and stacks, which
+# vias on it, and keeps the router's patches. Returns the patches. The merged wire holds pads, upper wire and stacks, which
 # overlap along a track; where a stack began on the end of an upper wire
 # inside its pad, the extraction's wire ordering left the stack and its pin
 # apart from the net (two nets of variant v16 at sign-off,
@@ -501,6 +578,9 @@ proc cr_normalize_wire {net} {
       }
     }
   }
+  set patches [cr_wire_patches [$net getWire]]
+  incr ::cr_patches [llength $patches]
+  lappend others {*}$patches
   # Cut points on each track: the vias to M6 and the other M6 shapes across
   set cuts [dict create]
   foreach entry $vias {
@@ -581,6 +661,7 @@ proc cr_normalize_wire {net} {
     }
   }
   $encoder end
+  return $patches
 }
 
 # ----------------------------------------------------------------------------
@@ -918,8 +999,15 @@ proc cr_pass_merge {} {
     odb::dbWire_destroy $stack
     [[$::cr_block findInst $inst_name] findITerm $pin_name] connect $net
   }
+  set ::cr_patches 0
+  set lost 0
   foreach net $upper {
-    cr_normalize_wire $net
+    set patches [cr_normalize_wire $net]
+    incr lost [cr_patches_lost $patches [$net getWire]]
+  }
+  cr_report "merged: $::cr_patches router patches kept in the rewritten wire, $lost not covered by it"
+  if {$::cr_patches == 0 || $lost > 0} {
+    cr_fail "merged: $::cr_patches patches read, $lost lost in the rewritten wire"
   }
   cr_check_connected $upper merged
 
@@ -1003,6 +1091,10 @@ proc cr_set_aside {nets} {
         }
         incr count
       }
+    }
+    foreach patch [cr_wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch STRIPE
+      incr count
     }
     $wire detach
     $net setSpecial
