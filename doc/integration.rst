@@ -246,7 +246,7 @@ Ports                                         Clock    Input, ps Output, ps
 ============================================= ======== ========= ==========
 ``phv_data``, ``phv_program``, ``phv_valid``  core_clk 0 to 400  \-
 ``phv_ready``, ``out_*``                      core_clk \-        0 to 450
-``scan_in``, ``scan_out``                    core_clk 0 to 400  0 to 400
+``scan_in``, ``scan_out``                     core_clk 0 to 400  0 to 400
 ``ring_in_valid``, ``ring_in_data``           ring_clk 0 to 2500 \-
 ``ring_out_valid``, ``ring_out_data``         ring_clk \-        0 to 2500
 ============================================= ======== ========= ==========
