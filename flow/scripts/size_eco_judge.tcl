@@ -32,10 +32,21 @@ foreach entry $pins {
   # The timer's name of a bus net differs from the database's escaped one,
   # so the net is taken through the timer's own handle
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
+  if {$net ni {"" NULL}} {
+    set db_net [sta::sta_to_db_net [lindex $net 0]]
+  } else {
+    # An output port: the timer gives its top-level pin no net (NULL), so
+    # the net comes through the database's terminal
+    set port  [get_property $pin full_name]
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 970 "size_eco_judge: no net for $port at [format %.1f $slew] ps"
+    }
+    set db_net [$bterm getNet]
+    if {[$db_net getFirstOutput] eq "NULL"} {
+      utl::error FLW 971 "size_eco_judge: no driver cell for the port $port at [format %.1f $slew] ps"
+    }
   }
-  set db_net [sta::sta_to_db_net [lindex $net 0]]
   if {$db_net eq "NULL" || [$db_net getFirstOutput] eq "NULL"} {
     continue
   }
