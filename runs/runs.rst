@@ -128,4 +128,10 @@ r18    f183328    det. route \-       \-    \-     \-        0     \-       \-  
 r18    f183328    filler     +5.8     \-    -7.4   \-        \-    \-       \-       DRT-1231, then signal 11 (retry)
 r18    04da884    filler     +12.3    \-    -7.4   \-        \-    \-       \-       82 hold buffers; same stop
 r18b   04da884    filler     +20.0    \-    -3.9   \-        \-    \-       \-       signal 11 in the repair routing
+r18    aa3940b    filler     +12.3    \-    -7.4   \-        316   \-       \-       catalog cleared; same stop, 316 held
+r18    5357604    filler     +12.3    \-    -7.4   \-        \-    \-       \-       8 moved pins off; same stop
+r18    be690c2    filler     +12.3    \-    -7.4   \-        0     \-       \-       trial 2 routed; 4 nets unguided
+r18    68b4cf1    filler     +11.7    \-    +2.9   \-        0     \-       \-       guides drawn; 2 SE pins over 80
+r18    68b4cf1    sign-off   +22.3    \-    +6.2   \-        \-    \-       8,786    FAIL: routing, drc, slew, crossings
+r18c   b9a2c1b    filler     +17.5    \-    +2.9   \-        0     \-       \-       SE loads moved; ports not read
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
