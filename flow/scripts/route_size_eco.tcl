@@ -407,9 +407,7 @@ proc size_eco_sort {drivers} {
 # driver than half the furthest one) to a repeater half-way from the
 # driver to their centroid, so that each of the two nets carries about
 # half of the wire. A net with a port, or whose far loads have less setup
-# slack than size_eco_repeater_slack, is left as it is and listed; such a
-# net whose far loads could not move to a buffer of the same tree goes to
-# sizing (::size_eco_kept).
+# slack than size_eco_repeater_slack, is left as it is and listed.
 # Returns the new repeaters, by name, with the driver that they serve.
 # A point inside a memory or its halo goes to the nearest side outside
 # them. In release run r13 route_repeater_1 and route_repeater_5 had their
@@ -571,14 +569,6 @@ proc size_eco_repeat {drivers} {
       set moved [size_eco_move_loads $net $far]
       size_eco_line [format "  kept    %-40s %5.1f ps, far loads at %.1f ps of setup slack; %d of %d far loads moved" \
         $name $slew $slack $moved [llength $far]]
-      # With no far load moved, a larger drive is what is left: in release
-      # run r20's filler stage wire31942 (BUFx10, a scan-enable trunk of
-      # 75 um) read 80.7 ps at its far load and was kept through both
-      # passes; on r18c's final block BUFx12f took that load from 79.6 to
-      # 74.6 ps with setup no worse (probe)
-      if {$moved == 0 && [llength [size_eco_larger_masters [[$inst getMaster] getName]]] > 0} {
-        dict set ::size_eco_kept $name [list $slew 0]
-      }
       continue
     }
     set px [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
@@ -1006,11 +996,7 @@ for {set pass 1} {$pass <= $::size_eco_passes} {incr pass} {
   set ::size_eco_moved_nets {}
   lassign [size_eco_sort [size_eco_drivers "judged"]] sized repeat
   set resized  [size_eco_resize $sized]
-  set ::size_eco_kept [dict create]
   set inserted [size_eco_repeat $repeat]
-  if {[dict size $::size_eco_kept] > 0} {
-    set resized [dict merge $resized [size_eco_resize $::size_eco_kept]]
-  }
   lassign [size_eco_markers $drc_report] marked obstacles
   foreach net $::size_eco_moved_nets {
     if {[lsearch -exact $marked $net] < 0} {
