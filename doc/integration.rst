@@ -30,6 +30,13 @@ check still fails, with 402 of 416 upper clock nets off M6 and M7 (run
 r14). The table and sections below were measured on run r10 and were not
 measured again on r14 (run r10).
 
+Release run r20 laid out the engineering change of 83c03ab (reset faults at
+the ports, ``scan_enable`` timed from its pin) on the same outline, pins and
+floorplan. Its sign-off failed on one pin, ``wire31940/A`` at 80.71 ps
+against 80 ps at SS, inside the block's ``scan_enable`` distribution, and
+passed every other group (run r20). It is not a release, and no other
+figure of these notes comes from it.
+
 ================================ ======== =============== ============================== ======
 Check                            Run by   Limit           Result                         Status
 ================================ ======== =============== ============================== ======

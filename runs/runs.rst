@@ -134,4 +134,9 @@ r18    be690c2    filler     +12.3    \-    -7.4   \-        0     \-       \-  
 r18    68b4cf1    filler     +11.7    \-    +2.9   \-        0     \-       \-       guides drawn; 2 SE pins over 80
 r18    68b4cf1    sign-off   +22.3    \-    +6.2   \-        \-    \-       8,786    FAIL: routing, drc, slew, crossings
 r18c   b9a2c1b    filler     +17.5    \-    +2.9   \-        0     \-       \-       SE loads moved; ports not read
+r20    4e7d55a    clock pass \-       \-    \-     \-        0     \-       \-       r18 grt; 5,188 patches kept
+r20    4e7d55a    det. route \-       \-    \-     \-        0     \-       \-       17 rounds, 417 nets restored
+r20    8141e9a    filler     +17.5    \-    +2.7   \-        0     \-       \-       ports sized; 1 pin at 80.7 ps
+r20    8141e9a    sign-off   +21.4    \-    +6.1   \-        0     \-       8,786    FAIL: wire31940/A 80.71 ps only
+r20b   a885fed    filler     -3.4     \-    +2.7   \-        0     \-       \-       driver upsized, 137.8 ps; stopped
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -43,7 +43,9 @@ by the clock passes' upper routing with zero markers (SIGNOFF FAIL;
 routing, LVS, parasitics, and two pins at 81.0 ps). Release run r16 at
 7671fe5 (`runs/r16_release.rst`) stopped in the filler stage (DRT-1231, a
 pin without access point beside the fixed clock wire). Neither is a
-release.
+release. Release run r20 of the changed RTL, with the clock passes and
+their connectivity checks, leaves 15 of 417 upper nets failing (0.111 to
+0.188 um at stacks) and no net open; it is not signed off (below).
 The other 13 project checks passed, clock transition at every tree pin
 among them (48.4 ps at SS). `doc/integration.rst` and the table below still
 give r10's figures where they do not name r14.
@@ -64,17 +66,24 @@ block's footprint. The change also times `scan_enable` from its pin: shift
 mode gives it the 4.0 ns budget of every shift-mode port, and the flow times
 it in the core domain against 400 ps.
 
-**The change is not laid out yet.** Release run r18 (f183328 to detailed
-routing, filler stage at 04da884; `runs/r18_release.rst`) routed the changed
-block to zero markers and stopped in the filler stage, where the repair's
-router stopped with DRT-1231 on an untouched flip-flop and its retry crashed
-(signal 11). r18 has no final block, sign-off or views, so release 1.1 and
-every layout figure below are of the RTL before the change. On the changed
-RTL the sign-off command's function checks passed (f3faf2a, `make
-ci-function`): bench 16 of 16 runs, coverage 100% of lines and branches,
-mutants 27 of 30 and 18 of 20 (one new survivor, PCU specification section
-11.2). The locked limits hold the die area as a goal
-(`die_area_um2` at most 20,553).
+**The change is laid out but not signed off.** Release run r20
+(`runs/r20_release.rst`) routed the changed block again from release run
+r18's global route (clock passes and detailed routing at 4e7d55a, filler
+and finish stages at 8141e9a, `make signoff SIGNOFF_ARGS=--record` at
+8141e9a). Its verdict is **SIGNOFF FAIL** on one item: slew at SS in both
+modes, one pin over, `wire31940/A` at 80.71 ps against 80 ps, the far load
+of a 75 um `scan_enable` trunk. The other 27 groups passed, routing, deck
+DRC, LVS, crossings in both modes, setup (+21.4 ps at SS with aging) and
+hold (+6.1 ps at FF) among them; the project's checks passed but clock
+layers (15 of 417 upper nets, the pending row), and the views were written
+and checked. r20's figures are in `runs/signoff_r20.csv`. Release 1.1 (r14)
+therefore stays the release, and the table below and `runs/signoff.csv`
+remain r14's, on the RTL before the change. On the changed RTL the sign-off
+command's function checks passed (f3faf2a, `make ci-function`): bench 16 of
+16 runs, coverage 100% of lines and branches, mutants 27 of 30 and 18 of 20
+(one new survivor, PCU specification section 11.2). The locked limits hold
+the die area as a goal (`die_area_um2` at most 20,553); r20 keeps the
+outline (20,552 um2).
 
 ## Targets and results
 
@@ -129,10 +138,17 @@ with their bad inputs (r14); the hand-off views with their checks (r14).
 
 Open (the one row of `signoff/pending`, and the change above):
 
-- The reset-fault change of 83c03ab and the `scan_enable` timing are not
-  laid out or signed off: release run r18 stopped in the filler stage
-  (`runs/r18_release.rst`). The repair's DRT-1231 retry needs a new
-  session from the written database.
+- The reset-fault change of 83c03ab and the `scan_enable` timing are laid
+  out (release run r20) but not signed off: `wire31940/A` reads 80.71 ps at
+  SS. The routed-block repair keeps its driver `wire31942`, since a
+  repeater would cost the far loads more than their 13.8 ps of setup slack
+  and no far load can move to a buffer of the same tree; threshold swaps
+  reach 80.45 ps at best, and a larger driver, routed again by the repair,
+  made the trunk worse (run r20b, 137.8 ps). Release run r18 failed
+  sign-off on routing and deck DRC at the clock stacks (patches lost by the
+  clock passes, mended by 4e7d55a), on two clock-gate enables and an
+  output port (mended by b9a2c1b and c316430), and on crossings (mended in
+  `signoff/pcu.toml`, 10aad00); `runs/r18_release.rst`.
 
 - Clock layers (project check, fails): 402 of 416 upper clock nets have
   pin-access wire off M6 and M7 in r14. Five attempts are recorded
@@ -157,9 +173,10 @@ Open (the one row of `signoff/pending`, and the change above):
   fail in variant v16's final block (0.111 to 0.117 um at pins in the mask
   gates' columns and beside memory 7). v16's sign-off showed that the
   clock passes leave a few upper nets open (both clock ports) without a
-  marker; the passes need a connectivity check before the next release
-  run, and the filler stage's repair must keep cells from losing pin
-  access beside the fixed clock wire (release run r16 stopped there).
+  marker. The passes now check every upper net's connectivity after each
+  pass and keep the router's patches (4e7d55a); in release run r20 they
+  left 15 of 417 nets failing and none open, and routing, LVS and deck
+  DRC passed at sign-off.
 
 Earlier release runs and what they decided: r10 (release 1.0, SIGNOFF
 OPEN, `runs/r10_release.rst`), r11 (port skew and transition misses,
@@ -169,7 +186,13 @@ and r13 (repair misses at a memory edge and in the clock tree,
 
 Weaknesses found and left: in r14 one new repeater net got no global-route
 guides even when touched inside the incremental session, and the repair
-took the repeater out again (cause not known); the scan-trace helper
+took the repeater out again (cause not known); in r18 and r20 the
+incremental global route left 7 and 8 new nets without guides (cause not
+known), and the repair now draws guides over their pins' box; the repair's
+router stops with DRT-1231 on an untouched pin whose wire ends on a
+routing-cell line, and its trials in child sessions find such pins only by
+routing (one extra detailed route of about 15 minutes in r18 and r20);
+why r20b's rerouted `scan_enable` trunk lost 57 ps is not known; the scan-trace helper
 `flow/scripts/scan_trace.tcl` still stops after 16 buffer levels between
 chain elements; the detailed sections of `doc/integration.rst` keep r10's
 figures.
