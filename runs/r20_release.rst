@@ -107,6 +107,9 @@ load to sizing. ``wire31942`` went to BUFx12f (75.7 ps in the repair's own
 timing), was legalized one row up, and its net was routed again: after
 pass 1 its far load read 137.8 ps and setup fell to -6.6 ps; pass 2 took it
 to BUFx24, with 130.7 ps and -3.4 ps. The run was stopped in pass 3, and
-a885fed was reverted (61392bd). Why the rerouted trunk lost so much is not
-known: the driver moved one row (270 nm), and the net's new route was not
-read.
+a885fed was reverted (61392bd). A probe read the trunk's wire (net
+``net31941``): in r20 it runs 110.2 um on M6 and 16.9 um on M5, with under
+3 um below; in r20b, routed again by the repair after the driver moved one
+row (270 nm), it runs 68.6 um on M6, 57.8 um on M5, 45.0 um on M4 and
+15.9 um on M3. The repair's incremental routing put the trunk on the more
+resistive lower layers; the sized driver did not make up for that.

@@ -192,7 +192,9 @@ known), and the repair now draws guides over their pins' box; the repair's
 router stops with DRT-1231 on an untouched pin whose wire ends on a
 routing-cell line, and its trials in child sessions find such pins only by
 routing (one extra detailed route of about 15 minutes in r18 and r20);
-why r20b's rerouted `scan_enable` trunk lost 57 ps is not known; the scan-trace helper
+the repair's incremental routing moved r20b's `scan_enable` trunk from
+M6 (110 of 130 um in r20) to M3 to M5 for half its length, and it lost
+57 ps of transition (probe, `runs/r20_release.rst`); the scan-trace helper
 `flow/scripts/scan_trace.tcl` still stops after 16 buffer levels between
 chain elements; the detailed sections of `doc/integration.rst` keep r10's
 figures.
