@@ -136,11 +136,14 @@ and the bench; the project's SLVT share, aging slack, clock transition at
 every tree pin, floorplan rules, scan shift and four-state reset checks
 with their bad inputs (r14); the hand-off views with their checks (r14).
 
-Open (the one row of `signoff/pending`, and the change above):
+Open (the two rows of `signoff/pending`; with the second, the sign-off
+command gives r20's final block SIGNOFF OPEN, not PASS):
 
 - The reset-fault change of 83c03ab and the `scan_enable` timing are laid
   out (release run r20) but not signed off: `wire31940/A` reads 80.71 ps at
-  SS. The routed-block repair keeps its driver `wire31942`, since a
+  SS (`signoff/pending` row `pcu:electrical:slew/*/SS`; `--only
+  electrical` on r20's final block then reads OPEN). The routed-block
+  repair keeps its driver `wire31942`, since a
   repeater would cost the far loads more than their 13.8 ps of setup slack
   and no far load can move to a buffer of the same tree; threshold swaps
   reach 80.45 ps at best, and a larger driver, routed again by the repair,
