@@ -59,7 +59,10 @@ FILL_INPUTS      := $(RESULTS)/5_2_route.done flow/scripts/fill_pre.tcl flow/scr
                     flow/scripts/route_size_eco.tcl flow/scripts/size_eco_judge.tcl flow/scripts/slew_scan.tcl \
                     flow/scripts/clock_route.tcl flow/scripts/access_catalog.tcl flow/scripts/size_eco_trial.tcl \
                     flow/checks/clock_tree.tcl flow/scripts/net_names.tcl
-FINISH_INPUTS    := $(RESULTS)/5_route.done flow/scripts/final_report_pre.tcl flow/scripts/net_names.tcl
+ECO_INPUTS       := $(RESULTS)/5_route.done flow/scripts/route_pin_eco.tcl flow/scripts/size_eco_judge.tcl \
+                    flow/scripts/slew_scan.tcl flow/scripts/size_eco_trial.tcl flow/scripts/access_catalog.tcl \
+                    flow/scripts/clock_route.tcl flow/scripts/net_names.tcl
+FINISH_INPUTS    := $(RESULTS)/5_4_eco.done flow/scripts/final_report_pre.tcl flow/scripts/net_names.tcl
 
 $(RESULTS)/1_synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE))
@@ -88,6 +91,9 @@ $(RESULTS)/5_2_route.inputs: $(ROUTE_INPUTS) FORCE
 $(RESULTS)/5_route.inputs: $(FILL_INPUTS) FORCE
 	$(call stamp,$(FILL_INPUTS))
 
+$(RESULTS)/5_4_eco.inputs: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
 $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
@@ -95,7 +101,7 @@ $(RESULTS)/6_final.inputs: $(FINISH_INPUTS) FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place cts global-route route finish
+.PHONY: synth floorplan global-place place cts global-route route eco finish
 
 synth: $(RESULTS)/1_synth.done
 floorplan: $(RESULTS)/2_floorplan.done
@@ -104,6 +110,7 @@ place: $(RESULTS)/3_place.done
 cts: $(RESULTS)/4_cts.done
 global-route: $(RESULTS)/5_1_grt.done
 route: $(RESULTS)/5_route.done
+eco: $(RESULTS)/5_4_eco.done
 finish: $(RESULTS)/6_final.done
 
 $(RESULTS)/1_synth.done: $(RESULTS)/1_synth.inputs
@@ -180,9 +187,22 @@ $(RESULTS)/5_route.done: $(RESULTS)/5_route.inputs
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Final database, netlist, extraction and GDS
+# Transition repair by upsizing in place with the wires kept, on the
+# routed block with its filler cells (flow/scripts/route_pin_eco.tcl)
+$(RESULTS)/5_4_eco.done: $(RESULTS)/5_4_eco.inputs
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_pin_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_4_eco.odb
+	cat $(REPORTS)/5_4_eco.rpt
+	cp $< $@
+
+# Final database, netlist, extraction and GDS, from the repair's block.
+# The flow's fill step, with USE_FILL unset, copies 5_route.odb to
+# 6_1_fill.odb; here the repair's database takes its place.
 $(RESULTS)/6_final.done: $(RESULTS)/6_final.inputs
-	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	test -s $(RESULTS)/6_final.odb
 	test -s $(RESULTS)/6_final.gds
 	cp $< $@
