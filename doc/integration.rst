@@ -16,54 +16,45 @@ and sits directly above the match engine of its stage. Port behaviour is
 defined in the PCU Interface Specification and the implementation in the PCU
 Design Specification.
 
-Figures measured on a layout come from the release run r10, which built the
-block from an empty build folder at commit 4ec9cd7, and are marked (run r10).
-The test-top figures of section 4 were measured in run r05 only and were not
-measured again in r10. Figures without a run are targets of the
+Figures measured on a layout are marked with the run that measured them.
+The summary below comes from release run r21 (release 1.2, sign-off at
+commit 8a6f72a, on the RTL of 83c03ab). The sections after it keep the
+figures of release run r10 (commit 4ec9cd7, the RTL before 83c03ab), marked
+(run r10), which were not measured again; the test-top figures of section 4
+come from run r05 only. Figures without a run are targets of the
 specifications and hold for every run.
 
-Release run r14 (commit bbed069, release 1.1) gave SIGNOFF PASS: setup
-+24.3 ps at SS with aging, hold +6.5 ps at FF, no signal pin over 80 ps,
-port-register skew 39.6 ps at SS for ``core_clk``, IR drop 1.07% (an
-estimate), and zero router markers (run r14). The project's clock-layer
-check still fails, with 402 of 416 upper clock nets off M6 and M7 (run
-r14). The table and sections below were measured on run r10 and were not
-measured again on r14 (run r10).
-
-Release run r20 laid out the engineering change of 83c03ab (reset faults at
-the ports, ``scan_enable`` timed from its pin) on the same outline, pins and
-floorplan. Its sign-off failed on one pin, ``wire31940/A`` at 80.71 ps
-against 80 ps at SS, inside the block's ``scan_enable`` distribution, and
-passed every other group (run r20). It is not a release, and no other
-figure of these notes comes from it.
-
 ================================ ======== =============== ============================== ======
-Check                            Run by   Limit           Result                         Status
+Check                            Run by   Limit           Result (run r21)               Status
 ================================ ======== =============== ============================== ======
-Setup, SS with aging             sign-off 0 ps            +36.0 ps                       pass
-Hold, all corners                sign-off 0 ps            +4.3 ps at FF                  pass
-Port-register skew, ``core_clk`` sign-off 50 ps           42.9 ps at SS (0 of 1,270      pass
-                                                          over), 30.7 ps at TT, 24.1 ps
+Setup, SS with aging             sign-off 0 ps            +21.4 ps (+44.7 ps without     pass
+                                                          aging, project check)
+Hold, all corners                sign-off 0 ps            +6.1 ps at FF                  pass
+Port-register skew, ``core_clk`` sign-off 50 ps           33.9 ps at SS (0 of 1,270      pass
+                                                          over), 26.7 ps at TT, 23.0 ps
                                                           at FF
-Signal transition                sign-off 80 ps           80.6 ps at SS (2 pins over),   open
-                                                          74.2 ps at TT, 73.6 ps at FF
-Clock transition, register pins  sign-off 50 ps           37.4 ps at TT                  pass
-Clock transition, every tree pin project  50 ps           56.6 ps at SS (8 pins over),   fail
-                                                          53.6 ps at TT (6 over),
-                                                          55.4 ps at FF (5 over)
-Clock layers                     project  M6 and M7 above 399 of 408 upper clock nets    fail
-                                          the leaves      with wire off M6 and M7
-Static IR drop                   sign-off 2% per rail     1.02% (7.2 mV), an estimate    pass
-Routing, DRC, LVS                sign-off clean           0 router markers, no deck      pass
-                                                          violation, no short or open
+Signal transition                sign-off 80 ps           76.0 ps at SS (0 pins over),   pass
+                                                          68.1 ps at TT, 66.3 ps at FF
+Clock transition, register pins  sign-off 50 ps           37.6 ps at TT                  pass
+Clock transition, every tree pin project  50 ps           43.4 ps at SS, 38.5 ps at TT,  pass
+                                                          37.2 ps at FF
+Clock layers                     project  M6 and M7 above 15 of 417 upper clock nets     fail
+                                          the leaves      with wire off M6 and M7 beyond
+                                                          the 0.110 um pin stacks
+Static IR drop                   sign-off 2% per rail     1.11% (7.77 mV) on VDD, 1.06%  pass
+                                                          on VSS, an estimate
+Routing, DRC, LVS                sign-off clean           0 routing violations, deck of  pass
+                                                          258 rules clean, no short or
+                                                          open
 ================================ ======== =============== ============================== ======
 
-The worst setup path ends at the enable of the mask clock gate
-``g_program[24]`` and passes through no memory. Paths that start or end at a
-memory rest on the memory's typical-only timing view, and their worst setup
-slack, +81.0 ps at SS with aging, is an estimate. The DRC deck ran on 47 of
-the die's 231 windows, and LVS traced the metal to the cell pins without
-extracting devices, since the kit has no LVS deck.
+The worst setup path at SS with aging runs from
+``u_agent.u_executor.activate_program[1]`` to
+``u_agent.u_executor.u_masks.g_program[58].bits[2]`` and passes through no
+memory (run r21). Paths that start or end at a memory rest on the memory's
+typical-only timing view, and their slack is an estimate. LVS traced the
+metal to the cell pins without extracting devices, since the kit has no LVS
+deck.
 
 2 Placement
 ===========

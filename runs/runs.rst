@@ -139,4 +139,6 @@ r20    4e7d55a    det. route \-       \-    \-     \-        0     \-       \-  
 r20    8141e9a    filler     +17.5    \-    +2.7   \-        0     \-       \-       ports sized; 1 pin at 80.7 ps
 r20    8141e9a    sign-off   +21.4    \-    +6.1   \-        0     \-       8,786    FAIL: wire31940/A 80.71 ps only
 r20b   a885fed    filler     -3.4     \-    +2.7   \-        0     \-       \-       driver upsized, 137.8 ps; stopped
+r21    d4d9288    eco        +21.4    \-    +2.7   \-        0     \-       \-       wire31942 BUFx16f, wire kept
+r21    8a6f72a    sign-off   +21.4    \-    +6.1   \-        0     63,592   8,786    PASS, release 1.2
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================
