@@ -147,8 +147,9 @@ Weaknesses found and left:
   buffer levels between chain elements.
 - The detailed sections of `doc/integration.rst` keep r10's figures.
 
-The probes in `runs/probes` are not part of the build or of CI; each names
-the run and commit at which it ran.
+The probes in `runs/probes` are not part of the build or of CI. Each is
+cited by the run record that gives the run and commit at which it ran
+(`stack_patches.tcl` in its own header and its commit, 8141e9a).
 
 ## Building and testing
 
