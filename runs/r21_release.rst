@@ -117,3 +117,19 @@ at SS, 38.5 ps at TT, 37.2 ps at FF). Each check's bad input failed as
 expected. The views were written and their checks passed (13 views).
 ``make pictures`` on r21's build folder wrote ``doc/figures`` and
 ``runs/excerpts``.
+
+Run r22
+=======
+
+r22 builds the same flow from an empty folder: a clean clone of 6305e3a
+(whose flow files equal 8a6f72a's), ``make finish`` on eight threads,
+started at 04:25. Its synthesized database equals r18's byte for byte; its
+floorplan does not. ``flow/scripts/macros.tcl`` adds each channel's read
+registers to its group in the order of ``lsort -unique`` on their object
+handles, which are memory addresses, and r22's groups list the same
+members in another order. From there the runs part: after placement most
+cells of r22 stand elsewhere than in r18 (a sorted comparison of the two
+blocks' component lines, probe), and r22's clock passes found 425 upper
+clock nets against r18's 417. r22's global route had no overflow. The run
+was still in detailed routing when this record was written; its later
+stages and sign-off had not run.

@@ -141,4 +141,5 @@ r20    8141e9a    sign-off   +21.4    \-    +6.1   \-        0     \-       8,78
 r20b   a885fed    filler     -3.4     \-    +2.7   \-        0     \-       \-       driver upsized, 137.8 ps; stopped
 r21    d4d9288    eco        +21.4    \-    +2.7   \-        0     \-       \-       wire31942 BUFx16f, wire kept
 r21    8a6f72a    sign-off   +21.4    \-    +6.1   \-        0     63,592   8,786    PASS, release 1.2
+r22    6305e3a    global rt. \-       \-    \-     0         \-    \-       \-       empty folder, layout differs
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

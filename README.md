@@ -146,6 +146,14 @@ Weaknesses found and left:
 - The scan-trace helper `flow/scripts/scan_trace.tcl` stops after 16
   buffer levels between chain elements.
 - The detailed sections of `doc/integration.rst` keep r10's figures.
+- A build from an empty folder does not repeat r21's layout.
+  `flow/scripts/macros.tcl` adds the read registers to each channel group
+  in the order of `lsort -unique` on their object handles, which are
+  memory addresses. Run r22 (an empty folder at 6305e3a, whose flow files
+  equal 8a6f72a's, eight threads) gave the same synthesized netlist as
+  r18, the channel groups' members in another order, and most cells in
+  other places after placement (425 against 417 upper clock nets). r22
+  had not reached sign-off when these notes were written.
 
 The probes in `runs/probes` are not part of the build or of CI. Each is
 cited by the run record that gives the run and commit at which it ran
