@@ -127,7 +127,8 @@ started at 04:25. Its synthesized database equals r18's byte for byte; its
 floorplan does not. ``flow/scripts/macros.tcl`` adds each channel's read
 registers to its group in the order of ``lsort -unique`` on their object
 handles, which are memory addresses, and r22's groups list the same
-members in another order. From there the runs part: after placement most
+members in another order; this is the first difference found, and whether
+it alone makes the later ones was not tested. After placement most
 cells of r22 stand elsewhere than in r18 (a sorted comparison of the two
 blocks' component lines, probe), and r22's clock passes found 425 upper
 clock nets against r18's 417. r22's global route had no overflow. The run

@@ -152,8 +152,10 @@ Weaknesses found and left:
   memory addresses. Run r22 (an empty folder at 6305e3a, whose flow files
   equal 8a6f72a's, eight threads) gave the same synthesized netlist as
   r18, the channel groups' members in another order, and most cells in
-  other places after placement (425 against 417 upper clock nets). r22
-  had not reached sign-off when these notes were written.
+  other places after placement (425 against 417 upper clock nets). The
+  group order is the first difference found; whether it alone causes the
+  rest was not tested. r22 had not reached sign-off when these notes were
+  written.
 
 The probes in `runs/probes` are not part of the build or of CI. Each is
 cited by the run record that gives the run and commit at which it ran
