@@ -91,7 +91,8 @@ Setup at SS with aging          +21.4 ps (+44.7 ps without aging, own check)
 Hold                            +6.1 ps at FF, +10.7 ps at TT, +11.8 ps at SS
 Signal transition               0 pins over 80 ps; worst 76.0 ps at SS
                                 (``place26854/A``), 68.1 ps at TT, 66.3 ps at
-                                FF; ``wire31940/A`` is no longer the worst
+                                FF; ``wire31940/A`` reads 71.6 ps on the
+                                final block with the flow's extraction (probe)
 Clock transition (sign-off)     37.6 ps at TT
 Port-register skew, core_clk    33.9 ps at SS, 26.7 ps at TT, 23.0 ps at FF
 Static IR drop                  1.11% on VDD (7.77 mV), 1.06% on VSS
