@@ -132,6 +132,24 @@ members in another order; this is the first difference found, and whether
 it alone makes the later ones was not tested. After placement most
 cells of r22 stand elsewhere than in r18 (a sorted comparison of the two
 blocks' component lines, probe), and r22's clock passes found 425 upper
-clock nets against r18's 417. r22's global route had no overflow. The run
-was still in detailed routing when this record was written; its later
-stages and sign-off had not run.
+clock nets against r18's 417. Later stages of r22:
+
+============================ =================================================
+Stage                        Outcome
+============================ =================================================
+Global route                 no overflow
+Clock passes, detailed route 0 markers; 425 upper nets restored, none open,
+                             8 with wire below M6 over 0.110 um
+Filler stage                 pass 1: setup +13.4 ps, hold +3.1 ps, no signal
+                             pin over 80 ps, 0 markers, trial 1 routed with no
+                             net taken off; pass 2: one repeater
+                             (``place25647``, 76.8 ps); pass 3: nothing to do;
+                             at the end setup +13.4 ps, hold +3.1 ps, no pin
+                             over the limits (fresh session)
+Stage 5_4_eco                no driver over the limits; the block passes
+                             unchanged
+============================ =================================================
+
+r22's finish stage wrote its final block, GDS and extraction (07:45). Its
+sign-off has not run, so r22 is not signed off and decides nothing about
+the release.

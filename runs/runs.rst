@@ -142,4 +142,6 @@ r20b   a885fed    filler     -3.4     \-    +2.7   \-        0     \-       \-  
 r21    d4d9288    eco        +21.4    \-    +2.7   \-        0     \-       \-       wire31942 BUFx16f, wire kept
 r21    8a6f72a    sign-off   +21.4    \-    +6.1   \-        0     63,592   8,786    PASS, release 1.2
 r22    6305e3a    global rt. \-       \-    \-     0         \-    \-       \-       empty folder, layout differs
+r22    6305e3a    det. route \-       \-    \-     \-        0     \-       \-       425 upper nets, 8 below M6
+r22    6305e3a    filler     +13.4    \-    +3.1   \-        0     \-       \-       1 repeater; eco stage: nothing
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

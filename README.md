@@ -154,8 +154,9 @@ Weaknesses found and left:
   r18, the channel groups' members in another order, and most cells in
   other places after placement (425 against 417 upper clock nets). The
   group order is the first difference found; whether it alone causes the
-  rest was not tested. r22 had not reached sign-off when these notes were
-  written.
+  rest was not tested. r22 ran through stage 5_4_eco (setup +13.4 ps, hold
+  +3.1 ps, no signal pin over 80 ps in the flow's judge, 8 upper clock nets
+  with wire below M6 over the allowance) but has not been signed off.
 
 The probes in `runs/probes` are not part of the build or of CI. Each is
 cited by the run record that gives the run and commit at which it ran
