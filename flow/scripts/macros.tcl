@@ -126,9 +126,12 @@ foreach pair $channels {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]
   set group [odb::dbGroup_create $region "channel_$index"]
-  foreach inst [lsort -unique $members] {
-    $group addInst $inst
+  # By instance name, so that the group's order, and the placement after
+  # it, is the same in every session (object handles are addresses).
+  set names [lsort -unique [lmap inst $members {$inst getName}]]
+  foreach name $names {
+    $group addInst [$block findInst $name]
   }
-  utl::report "macros: channel_$index holds [llength [lsort -unique $members]] cells"
+  utl::report "macros: channel_$index holds [llength $names] cells"
   incr index
 }

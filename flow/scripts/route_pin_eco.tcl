@@ -639,8 +639,8 @@ if {[llength $resized] == 0} {
 
 # The filler cells go, the cells move, and their nets lose their wire
 set removed 0
-foreach filler [lsort -unique $fillers] {
-  odb::dbInst_destroy $filler
+foreach name [lsort -unique [lmap filler $fillers {$filler getName}]] {
+  odb::dbInst_destroy [$block findInst $name]
   incr removed
 }
 set names {}
