@@ -958,6 +958,196 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 utl::report "cts_post: $restarted scan chains start on another flip-flop"
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# A register on a port path is held within 5% of its clock's period of the
+# clock's mean register arrival, at every corner (the timing specification's
+# port skew). The builder balances leaves, not this set: a leaf far from its
+# branch, or one behind the net repair's buffers, comes late, and how many
+# such leaves there are changes with the placement. Each port register more
+# than CTS_PORT_OFFSET percent of its period from the mean at SS therefore
+# moves to the leaf of the same root (the same port buffer or clock gate
+# above, so that gating is kept) whose driver stands within CTS_PORT_REACH
+# um of it, whose registers' mean arrival lies nearest the clock's mean,
+# and which stays within CTS_OUTLIER_LEAF_LOADS loads. A move is taken only
+# where that leaf's mean lies at least half the offset limit nearer the
+# clock's mean. The offset limit is half the specification's, for what
+# routing adds.
+
+# Registers that capture from an input port or launch to an output port,
+# leaving out the clocks, the resets (synchronized) and scan enable, which
+# is held in every mode of the specification
+proc port_register_names {} {
+  set db      [ord::get_db]
+  set skipped {core_clk ring_clk core_rst_n ring_rst_n scan_enable}
+  set inputs  {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $skipped [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set names [dict create]
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq "" || [get_full_name $inst] eq ""} {
+      continue
+    }
+    set master [$db findMaster [[$inst cell] name]]
+    if {$master eq "NULL" || ![$master isSequential] || [$master isBlock] ||
+        [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict set names [get_full_name $inst] 1
+  }
+  return [lsort [dict keys $names]]
+}
+
+# Leaf nets: clock nets driven by a buffer whose loads are all register
+# clock pins, as {net driver root}
+proc port_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        set registers 0
+        break
+      }
+      incr registers
+    }
+    if {$registers} {
+      lappend leaves [list $net $driver [tree_root $net]]
+    }
+  }
+  return $leaves
+}
+
+set port_names [port_register_names]
+utl::report "cts_post: [llength $port_names] port registers"
+if {![llength $port_names]} {
+  utl::error FLW 946 "cts_post: no register on a port path"
+}
+set port_moves 0
+for {set round 0} {$round < 3} {incr round} {
+  set means  [register_means]
+  set leaves [port_leaf_nets]
+
+  # Mean register arrival of each leaf
+  set leaf_mean [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set total [expr {$total + [late_arrival_ps [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]}]
+        incr count
+      }
+    }
+    dict set leaf_mean [$net getName] [expr {$total / $count}]
+  }
+
+  set moved 0
+  set worst [dict create]
+  foreach name $port_names {
+    set inst   [$block findInst $name]
+    set clk    [$inst findITerm CLK]
+    set net    [$clk getNet]
+    set clock  [tree_clock $net]
+    set mean   [dict get $means $clock]
+    set period [get_property [get_clocks $clock] period]
+    set limit  [expr {$period * $::env(CTS_PORT_OFFSET) / 100.0}]
+    set offset [expr {[late_arrival_ps [get_pins "$name/CLK"]] - $mean}]
+    if {![dict exists $worst $clock] || abs($offset) > abs([lindex [dict get $worst $clock] 0])} {
+      dict set worst $clock [list $offset $name]
+    }
+    if {abs($offset) <= $limit} {
+      continue
+    }
+    set root [tree_root $net]
+    lassign [$clk getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf other driver other_root
+      if {$other eq $net || $other_root ne $root ||
+          [llength [$other getITerms]] > $::env(CTS_OUTLIER_LEAF_LOADS)} {
+        continue
+      }
+      lassign [[$driver findITerm Y] getAvgXY] found dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $::env(CTS_PORT_REACH) * $dbu} {
+        continue
+      }
+      set predicted [expr {[dict get $leaf_mean [$other getName]] - $mean}]
+      if {$best eq "" || abs($predicted) < abs([lindex $best 0])} {
+        set best [list $predicted $other]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 0]) > abs($offset) - $limit / 2.0} {
+      utl::report [format "cts_post: port register %s at %+.0f ps from the mean of %s, no better leaf" \
+        $name $offset $clock]
+      continue
+    }
+    lassign $best predicted target
+    $clk disconnect
+    $clk connect $target
+    incr moved
+    utl::report [format "cts_post: port register %s moved from %s (%+.0f ps) to %s (registers at %+.0f ps)" \
+      $name [$net getName] $offset [$target getName] $predicted]
+  }
+  dict for {clock entry} $worst {
+    utl::report [format "cts_post: round %d, port registers of %s at most %+.0f ps from the mean (%s)" \
+      $round $clock {*}$entry]
+  }
+  incr port_moves $moved
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::report "cts_post: $port_moves port registers moved to another leaf"
+
+# A leaf buffer left without loads goes, and so does a buffer above that
+# drives nothing once it is gone.
+set emptied 0
+for {set round 0} {$round < 16} {incr round} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" ||
+        [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr found
+  }
+  incr emptied $found
+  if {!$found} {
+    break
+  }
+}
+utl::report "cts_post: $emptied tree buffers without loads removed after the port register moves"
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
