@@ -995,12 +995,15 @@ proc port_register_names {} {
     if {$inst eq "NULL" || $inst eq "" || [get_full_name $inst] eq ""} {
       continue
     }
-    set master [$db findMaster [[$inst cell] name]]
-    if {$master eq "NULL" || ![$master isSequential] || [$master isBlock] ||
-        [string match ICG* [$master getName]]} {
+    set inst [sta::sta_to_db_inst $inst]
+    if {$inst eq "NULL" || $inst eq ""} {
       continue
     }
-    dict set names [get_full_name $inst] 1
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict set names [$inst getName] 1
   }
   return [lsort [dict keys $names]]
 }
