@@ -1039,6 +1039,49 @@ proc port_leaf_nets {} {
   return $leaves
 }
 
+# A late leaf with no better leaf for its port register is hung one buffer
+# higher: from the input net of its driver's driver, if that buffer stands
+# within CTS_GATE_REACH um, the net stays within CTS_MAX_FANOUT loads, and
+# the buffer's delay brings the register at least half the offset limit
+# nearer the mean. Each leaf is lifted at most once a round.
+proc port_lift_leaf {net offset limit} {
+  upvar 1 lifted_leaves lifted_leaves
+  set leaf [[$net getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$leaf getMaster] getName]] || [dict exists $lifted_leaves [$leaf getName]]} {
+    return 0
+  }
+  set input [$leaf findITerm A]
+  set above [$input getNet]
+  if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set parent [[$above getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$parent getMaster] getName]] || [string match *_port_buffer [$parent getName]]} {
+    return 0
+  }
+  set higher [[$parent findITerm A] getNet]
+  if {$higher eq "NULL" || [llength [$higher getITerms]] > $::env(CTS_MAX_FANOUT)} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$leaf getLocation] lx ly
+  lassign [$parent getLocation] px py
+  if {abs($lx - $px) + abs($ly - $py) > $::env(CTS_GATE_REACH) * $dbu} {
+    return 0
+  }
+  set gain [expr {[late_arrival_ps [get_pins "[$leaf getName]/A"]] - [late_arrival_ps [get_pins "[$parent getName]/A"]]}]
+  set predicted [expr {$offset - $gain}]
+  if {abs($predicted) > abs($offset) - $limit / 2.0} {
+    return 0
+  }
+  $input disconnect
+  $input connect $higher
+  dict set lifted_leaves [$leaf getName] 1
+  utl::report [format "cts_post: leaf %s hung from %s, port registers from %+.0f to about %+.0f ps" \
+    [$leaf getName] [$higher getName] $offset $predicted]
+  return 1
+}
+
 set port_names [port_register_names]
 utl::report "cts_post: [llength $port_names] port registers"
 if {![llength $port_names]} {
@@ -1066,6 +1109,7 @@ for {set round 0} {$round < 3} {incr round} {
 
   set moved 0
   set worst [dict create]
+  set lifted_leaves [dict create]
   foreach name $port_names {
     set inst   [$block findInst $name]
     set clk    [$inst findITerm CLK]
@@ -1100,6 +1144,10 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$best eq "" || abs([lindex $best 0]) > abs($offset) - $limit / 2.0} {
+      if {$offset > 0 && [port_lift_leaf $net $offset $limit]} {
+        incr moved
+        continue
+      }
       utl::report [format "cts_post: port register %s at %+.0f ps from the mean of %s, no better leaf" \
         $name $offset $clock]
       continue
@@ -1121,7 +1169,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::report "cts_post: $port_moves port registers moved to another leaf"
+utl::report "cts_post: $port_moves port registers moved to another leaf or hung higher with theirs"
 
 # A leaf buffer left without loads goes, and so does a buffer above that
 # drives nothing once it is gone.
