@@ -27,10 +27,12 @@ export CTS_OUTLIER_LOADS      = 8
 export CTS_OUTLIER_REACH      = 20
 export CTS_OUTLIER_LEAF_LOADS = 20
 # Port registers further than this share of their clock's period (percent)
-# from its mean arrival at SS move to a nearer leaf within the reach in um
+# from its mean arrival at SS move to a nearer leaf within the reach in um,
+# or have their leaf hung higher, in up to CTS_PORT_ROUNDS rounds
 # (cts_post.tcl, "Port registers"); the specification allows 5%.
 export CTS_PORT_OFFSET        = 2.5
 export CTS_PORT_REACH         = 20
+export CTS_PORT_ROUNDS        = 5
 # Clearance of the upper clock pins from the M5 straps, and the farthest
 # shift along a row that clears them (cts_post.tcl, "Tree cells clear of
 # the M5 straps", where the clearance is derived)

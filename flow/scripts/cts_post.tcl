@@ -1088,7 +1088,9 @@ if {![llength $port_names]} {
   utl::error FLW 946 "cts_post: no register on a port path"
 }
 set port_moves 0
-for {set round 0} {$round < 3} {incr round} {
+# Up to CTS_PORT_ROUNDS rounds act, each on a fresh estimate; the round
+# after the last one that acted only measures.
+for {set round 0} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
   set means  [register_means]
   set leaves [port_leaf_nets]
 
@@ -1122,7 +1124,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {![dict exists $worst $clock] || abs($offset) > abs([lindex [dict get $worst $clock] 0])} {
       dict set worst $clock [list $offset $name]
     }
-    if {abs($offset) <= $limit} {
+    if {abs($offset) <= $limit || $round == $::env(CTS_PORT_ROUNDS)} {
       continue
     }
     set root [tree_root $net]
