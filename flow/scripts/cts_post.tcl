@@ -623,31 +623,42 @@ utl::report "cts_post: $lifted clock gates hung higher in the tree"
 # A tree buffer whose gates have all been hung higher drives nothing
 # (run r10: seven of the builder's delay buffers were left so, each a
 # load on the net above). It is removed, and so is a buffer above that
-# drives nothing once it is gone.
-set dangling 0
-for {set round 0} {$round < 16} {incr round} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
-      continue
+# drives nothing once it is gone. A buffer qualifies by its name and its
+# master, and with clock_only only where its output net is a clock net.
+proc remove_idle_buffers {name_re master_re clock_only} {
+  upvar 1 moved_tree moved_tree
+  set block   [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < 16} {incr round} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp $name_re [$inst getName]] || ![regexp $master_re [[$inst getMaster] getName]] ||
+          [$inst findITerm Y] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      if {$clock_only && ($net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]])} {
+        continue
+      }
+      set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [$net getBTerms] eq ""} {
+        odb::dbNet_destroy $net
+      }
+      incr found
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-      continue
+    incr removed $found
+    if {!$found} {
+      break
     }
-    set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL" && [$net getBTerms] eq ""} {
-      odb::dbNet_destroy $net
-    }
-    incr found
   }
-  incr dangling $found
-  if {!$found} {
-    break
-  }
+  return $removed
 }
+set dangling [remove_idle_buffers {^(clkbuf|delaybuf)_} {.} 0]
 utl::report "cts_post: $dangling tree buffers without loads removed"
 
 # ----------------------------------------------------------------------------
@@ -1175,29 +1186,7 @@ utl::report "cts_post: $port_moves port registers moved to another leaf or hung 
 
 # A leaf buffer left without loads goes, and so does a buffer above that
 # drives nothing once it is gone.
-set emptied 0
-for {set round 0} {$round < 16} {incr round} {
-  set found 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" ||
-        [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-      continue
-    }
-    set inst [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set moved_tree [lsearch -all -inline -not -exact $moved_tree $inst]
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr found
-  }
-  incr emptied $found
-  if {!$found} {
-    break
-  }
-}
+set emptied [remove_idle_buffers {.} {^(BUF|HB)} 1]
 utl::report "cts_post: $emptied tree buffers without loads removed after the port register moves"
 
 # ----------------------------------------------------------------------------
