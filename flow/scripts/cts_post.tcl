@@ -1052,9 +1052,11 @@ proc port_leaf_nets {} {
 
 # A late leaf with no better leaf for its port register is hung one buffer
 # higher: from the input net of its driver's driver, if that buffer stands
-# within CTS_GATE_REACH um, the net stays within CTS_MAX_FANOUT loads, and
-# the buffer's delay brings the register at least half the offset limit
-# nearer the mean. Each leaf is lifted at most once a round.
+# within CTS_GATE_REACH um, the net stays within CTS_MAX_FANOUT loads, its
+# loads read at most CTS_SLEW_TARGET ps, and the buffer's delay brings the
+# register at least half the offset limit nearer the mean. Each leaf is
+# lifted at most once a round, and the tree's drivers are sized again after
+# each round.
 proc port_lift_leaf {net offset limit} {
   upvar 1 lifted_leaves lifted_leaves
   set leaf [[$net getFirstOutput] getInst]
@@ -1073,6 +1075,12 @@ proc port_lift_leaf {net offset limit} {
   set higher [[$parent findITerm A] getNet]
   if {$higher eq "NULL" || [llength [$higher getITerms]] > $::env(CTS_MAX_FANOUT)} {
     return 0
+  }
+  foreach iterm [$higher getITerms] {
+    if {![$iterm isOutputSignal] &&
+        [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $::env(CTS_SLEW_TARGET)} {
+      return 0
+    }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$leaf getLocation] lx ly
@@ -1180,7 +1188,14 @@ for {set round 0} {$round <= $::env(CTS_PORT_ROUNDS)} {incr round} {
   if {!$moved} {
     break
   }
+
+  # A lift adds a load to the net above; its driver is sized again as after
+  # the tree, before the next round measures.
   estimate_parasitics -placement
+  set resized [upsize_tree_drivers $block $db]
+  if {$resized} {
+    utl::report "cts_post: round $round, $resized clock net drivers upsized"
+  }
 }
 utl::report "cts_post: $port_moves port registers moved to another leaf or hung higher with theirs"
 
