@@ -144,4 +144,8 @@ r21    8a6f72a    sign-off   +21.4    \-    +6.1   \-        0     63,592   8,78
 r22    6305e3a    global rt. \-       \-    \-     0         \-    \-       \-       empty folder, layout differs
 r22    6305e3a    det. route \-       \-    \-     \-        0     \-       \-       425 upper nets, 8 below M6
 r22    6305e3a    filler     +13.4    \-    +3.1   \-        0     \-       \-       1 repeater; eco stage: nothing
+r23    321f49a    placement  \-       \-    \-     \-        \-    \-       \-       empty folder; floorplan repeats
+r23    de45d3c    clock tree +11.8    0     \-     \-        \-    \-       \-       port pass: +76 to +27 ps
+r23    de45d3c    global rt. +10.2    0     \-     0         \-    \-       \-       384 hold buffers
+r23    de45d3c    det. route \-       \-    \-     \-        0     \-       \-       417 upper nets, 9 below M6
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. r23_release.rst  Release run r23: port-register pass, from an empty folder
+.. ===========================================================================
+
+==================================================================
+Run r23: Release Run with the Port-Register Pass, from Empty Folder
+==================================================================
+
+A build of 8a2b181 from a clean checkout failed sign-off's port-register
+skew at SS in func mode: 10 of 1,269 port registers of ``core_clk`` over
+the 50 ps limit, the furthest ``u_input.s1_phv[688]`` at 391.9 ps against a
+mean of 333.0 ps (58.9 ps). That build had not laid out release 1.2's
+block: ``flow/scripts/macros.tcl`` ordered each channel group's members by
+object handle (a memory address), so every session laid the channel groups,
+and the placement after them, out differently (run r22, ``runs/r21_release.rst``).
+
+Two changes answer it:
+
+- 321f49a: the channel groups' members, and the filler cells that stage
+  5_4_eco deletes, are taken in the order of their instance names.
+- 96057dd to de45d3c: the tree stage measures every register on a port path
+  against its clock's mean register arrival at SS (placement estimate,
+  clock wires as M6) and acts on those more than 2.5% of the period from
+  it, half the specification's 5%: such a register moves to the leaf of the
+  same root (same port buffer or clock gate) within 20 um whose registers
+  lie nearest the mean; where no leaf is nearer by at least half the offset
+  limit, a late register's leaf is hung one buffer higher, onto a net whose
+  loads read at most 35 ps and which keeps within 10 loads. The tree's
+  drivers are sized again after each round, for up to five rounds, and a
+  last round measures (``flow/scripts/cts_post.tcl``, "Port registers";
+  ``CTS_PORT_OFFSET``, ``CTS_PORT_REACH``, ``CTS_PORT_ROUNDS`` in
+  ``flow/backend.mk``).
+
+r23 is ``make finish`` in a clean clone with ``build`` linked to an empty
+folder, on eight threads. Synthesis to placement ran at 321f49a, and the
+tree stage and every later stage at de45d3c (the tree stage was started
+six times on the same placement while the pass was written; each start is
+listed below).
+
+Repeatability
+=============
+
+A second clone with its own build folder took r23's synthesis result and
+ran the floorplan and the placement again, and, at de45d3c, the tree
+stage: ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb`` and
+``4_cts.sdc`` are byte for byte the same as r23's (``cmp``). Before
+321f49a, r22 and r18 differed from the floorplan on.
+
+Tree stage
+==========
+
+============================ =================================================
+Start (commit)               Outcome
+============================ =================================================
+96057dd                      stopped at the first port register: the timer's
+                             names drop the escapes of the bus brackets, so
+                             the database found no instance (6ca6141)
+6ca6141                      167 registers moved in the first round; the
+                             PHV gate's leaves then read up to +28 ps with no
+                             nearer leaf; stopped in the repair (bd85f91)
+bd85f91                      leaves lifted; +32 ps at the start of the third
+                             and last round, whose lifts went unmeasured;
+                             stopped in the repair (9fd849d)
+9fd849d                      stopped after a minute for 8721d74, which
+                             changes no outcome (one procedure for the
+                             removal of idle buffers)
+8721d74                      five rounds, +29 ps at the end; seven leaves
+                             went onto one net whose loads read 72.6 ps at
+                             SS, over the clock transition limit; stopped in
+                             global route (de45d3c)
+de45d3c                      1,444 port registers; 208 moved or lifted with
+                             their leaf; +76 ps before, +27 ps after
+                             (``u_input.s1_program_one_hot[33]``); 124
+                             reports of a register without a better leaf over
+                             the rounds; worst clock transition 38.6 ps;
+                             setup +11.8 ps, 4,592 hold buffers
+============================ =================================================
+
+The probe ``runs/probes/port_offsets.tcl`` read r23's ``4_cts.odb`` (after
+repair and legalization, placement estimate): ``core_clk`` mean 357.9 ps,
+furthest port register +24.2 ps, none over 25 ps.
+
+Later stages
+============
+
+============================ =================================================
+Stage (de45d3c)              Outcome
+============================ =================================================
+Global route                 no overflow; flow report worst setup +10.2 ps;
+                             384 hold buffers
+Clock passes                 417 upper nets, 0 markers, none open; 5,198
+                             router patches kept by the merge; 9 nets with
+                             wire below M6 over 0.110 um
+Detailed route               0 violations after the stubborn-tiles rounds,
+                             566,179 um of wire, 874,921 vias, 1 h 49 min;
+                             417 upper nets back on their merged wire, none
+                             open, 9 over 0.110 um below M6
+============================ =================================================
+
+The probe ``runs/probes/port_offsets.tcl`` read the detailed route's block
+(``5_2_route.odb``) with the filler stage's extraction
+(``5_3_vt_eco.spef``): ``core_clk`` mean 364.2 ps, furthest port register
++30.7 ps (``u_input.s1_program_one_hot[33]``), 89 over 25 ps and none over
+50 ps; ``ring_clk`` furthest -25.7 ps. That is the flow's extraction and
+the probe's own reading, not sign-off's.
+
+At this record's commit the filler stage of r23 is running; stage 5_4_eco,
+the finish stage and sign-off have not run.

@@ -30,11 +30,35 @@ RTL has the two reset faults named below.
 r21 was not built from an empty folder at one commit. Its stages ran at
 f183328 (synthesis to global route, run r18), 4e7d55a (clock passes and
 detailed route, run r20), 8141e9a (filler stage, run r20), d4d9288 (stage
-5_4_eco and finish) and 8a6f72a (sign-off, project checks, views). Each
-stage's input hash at 8a6f72a equals the one that its run wrote, so `make`
-at 8a6f72a takes that folder as built; no run has yet built the layout
-from an empty folder at one commit. Commits after 8a6f72a add records, a
-probe and documents only.
+5_4_eco and finish) and 8a6f72a (sign-off, project checks, views). A clean
+checkout of 8a6f72a, or of any commit before 321f49a, does not build r21's
+layout, since the floorplan then depended on object handles (below), and
+such a build of 8a2b181 failed sign-off's port-register skew at SS: 10 of
+1,269 `core_clk` port registers over 50 ps, the furthest
+`u_input.s1_phv[688]` at 58.9 ps from the mean.
+
+### Port-register skew and repeatable builds
+
+From 321f49a on, `flow/scripts/macros.tcl` fills each channel group in the
+order of the instance names, and the floorplan, the placement and the tree
+stage repeat: a second build folder, in other sessions, gave byte-identical `2_floorplan.odb`,
+`3_place.odb` and `4_cts.odb` (`runs/r23_release.rst`). From de45d3c on,
+the tree stage balances the registers on port paths against their clock's
+mean arrival at SS (`flow/scripts/cts_post.tcl`, "Port registers"): a
+register more than 2.5% of the period from the mean (half the
+specification's 5%) moves to a nearer leaf of the same root within 20 um,
+or, late and without such a leaf, has its leaf hung one buffer higher, in
+up to five rounds with the tree's drivers sized again after each. In run
+r23 (an empty folder, eight threads) it took the furthest `core_clk` port
+register from +76 ps to +27 ps at the tree stage (placement estimate).
+
+At this commit r23 has routed to zero violations (9 of 417 upper clock
+nets with wire below M6 over the allowance) and is in its filler stage; its
+sign-off has not run, so neither change is signed off yet, and release 1.2
+(r21's folder) stays the declared release. The probe
+`runs/probes/port_offsets.tcl` read +30.7 ps for the furthest `core_clk`
+port register on r23's detailed route with the flow's extraction, none over
+50 ps; that is the flow's extraction, not sign-off's.
 
 One project check fails, so the block is not fully closed against the
 exit criteria: clock layers, 15 of 417 upper clock nets with wire off M6
@@ -146,17 +170,16 @@ Weaknesses found and left:
 - The scan-trace helper `flow/scripts/scan_trace.tcl` stops after 16
   buffer levels between chain elements.
 - The detailed sections of `doc/integration.rst` keep r10's figures.
-- A build from an empty folder does not repeat r21's layout.
-  `flow/scripts/macros.tcl` adds the read registers to each channel group
-  in the order of `lsort -unique` on their object handles, which are
-  memory addresses. Run r22 (an empty folder at 6305e3a, whose flow files
-  equal 8a6f72a's, eight threads) gave the same synthesized netlist as
-  r18, the channel groups' members in another order, and most cells in
-  other places after placement (425 against 417 upper clock nets). The
-  group order is the first difference found; whether it alone causes the
-  rest was not tested. r22 ran through stage 5_4_eco (setup +13.4 ps, hold
-  +3.1 ps, no signal pin over 80 ps in the flow's judge, 8 upper clock nets
-  with wire below M6 over the allowance) but has not been signed off.
+- The port-register pass judges at the tree stage on the placement
+  estimate, and no later stage measures or repairs port-register skew. In
+  r23's tree stage, before the pass, `u_input.s1_phv[688]` read +43 ps on
+  that estimate; the clean build of 8a2b181 read 58.9 ps for the same
+  register at sign-off, but its placement is not known here, so the gap
+  between estimate and sign-off is not measured by that pair. The pass
+  acts at half the limit for that gap.
+- Of r23's 1,444 port registers, 124 reports over the rounds name a
+  register with no nearer leaf within 20 um; the pass stops when a round
+  finds nothing to do, at +27 ps in r23.
 
 The probes in `runs/probes` are not part of the build or of CI. Each is
 cited by the run record that gives the run and commit at which it ran
