@@ -75,6 +75,28 @@ proc pcu_take_off_wires {names} {
   return $taken
 }
 
+# The upper clock nets (flow/scripts/clock_route.tcl, cr_upper_nets) that
+# have wire. The repair takes the wire off every net of a resized cell, so
+# an upper net whose driver or load was resized has none, and the router
+# routes it with the signal nets (from its M6/M7 guides) instead of keeping
+# it aside as special wire; setting aside a net without wire crashed the
+# session (signal 11 in dbWirePathItr::begin). Returns {with without}.
+proc pcu_upper_nets_by_wire {} {
+  set with    {}
+  set without {}
+  foreach net [cr_upper_nets] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend with $net
+    } else {
+      lappend without $net
+    }
+  }
+  return [list $with $without]
+}
+
 # Guides for a net that the incremental global router left without any:
 # release run r18's repair had 7 of 225 new or touched nets so (three
 # repeater nets and four hold-buffer nets, runs/r18_release.rst); the

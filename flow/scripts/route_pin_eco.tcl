@@ -559,7 +559,7 @@ proc pin_eco_route {names} {
   set taken [pcu_take_off_wires $names]
   lassign [pcu_clear_access] highest pins ports
   pin_eco_line "routing: $taken nets taken off; pin-access catalog cleared"
-  set aside [cr_set_aside $upper]
+  set aside [cr_set_aside [lindex [pcu_upper_nets_by_wire] 0]]
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$args} message]
   set output [utl::teeStringEnd]

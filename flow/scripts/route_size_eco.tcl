@@ -758,7 +758,11 @@ proc size_eco_detailed_route {label args} {
   set taken [pcu_take_off_wires $names]
   lassign [pcu_clear_access] highest pins ports
   size_eco_line "routing: $taken nets taken off; pin-access catalog cleared (indices 0 to $highest on $pins master pins, $ports port access points)"
-  set aside [cr_set_aside $upper]
+  lassign [pcu_upper_nets_by_wire] wired bare_upper
+  if {[llength $bare_upper] > 0} {
+    size_eco_line "routing: [llength $bare_upper] upper clock nets of resized cells routed with the signal nets: [lmap net $bare_upper {$net getName}]"
+  }
+  set aside [cr_set_aside $wired]
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$args} message]
   set output [utl::teeStringEnd]
@@ -767,7 +771,7 @@ proc size_eco_detailed_route {label args} {
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
     utl::error FLW 966 "route_size_eco: the detailed router stopped after a trial had routed ($message) [join $pins {; }]"
   }
-  cr_check_connected [cr_take_back $aside] "eco routing"
+  cr_check_connected [concat [cr_take_back $aside] $bare_upper] "eco routing"
 }
 
 # The clock passes' procedures (cr_set_aside, cr_take_back, the

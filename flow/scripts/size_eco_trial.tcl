@@ -37,7 +37,7 @@ set names  [split [string trim [read $handle]] "\n"]
 close $handle
 pcu_take_off_wires $names
 pcu_clear_access
-cr_set_aside [cr_upper_nets]
+cr_set_aside [lindex [pcu_upper_nets_by_wire] 0]
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$::env(TRIAL_ARGS)} message]
 set output [utl::teeStringEnd]
