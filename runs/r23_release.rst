@@ -33,9 +33,9 @@ Two changes answer it:
 
 r23 is ``make finish`` in a clean clone with ``build`` linked to an empty
 folder, on eight threads. Synthesis to placement ran at 321f49a, and the
-tree stage and every later stage at de45d3c (the tree stage was started
-six times on the same placement while the pass was written; each start is
-listed below).
+tree stage to detailed route at de45d3c, and the filler stage at 06e4b0d
+(the tree stage was started six times on the same placement while the pass
+was written; each start is listed below).
 
 Repeatability
 =============
@@ -103,6 +103,25 @@ The probe ``runs/probes/port_offsets.tcl`` read the detailed route's block
 +30.7 ps (``u_input.s1_program_one_hot[33]``), 89 over 25 ps and none over
 50 ps; ``ring_clk`` furthest -25.7 ps. That is the flow's extraction and
 the probe's own reading, not sign-off's.
+
+Filler stage
+============
+
+The first start of the filler stage (de45d3c) judged the routed block at
+setup -1.5 ps, hold -5.4 ps and 26 signal pins over 80 ps (fresh session),
+swapped 19 cells to SLVT (setup +12.8 ps), resized 12 drivers, among them
+``wire31950`` on an upper clock net (BUFx10 to BUFx12, 49.2 ps at a clock
+pin against the stage's 47.5 ps), put in 12 repeaters and 72 hold buffers,
+and took the wire off the 193 nets of those cells, the resized clock
+driver's upper nets among them. Its first routing trial then crashed
+(signal 11 in ``dbWirePathItr::begin``): setting the upper clock nets aside
+read the wire of a net that had none. From 06e4b0d the repair sets aside
+only the upper nets that have wire and routes the others with the signal
+nets, checking them for connectivity with the set-aside ones
+(``pcu_upper_nets_by_wire`` in ``flow/scripts/access_catalog.tcl``; the
+same in stage 5_4_eco). The filler stage started again at 06e4b0d from the
+same detailed route; its first routing trial passed the step that had
+crashed.
 
 At this record's commit the filler stage of r23 is running; stage 5_4_eco,
 the finish stage and sign-off have not run.

@@ -148,4 +148,5 @@ r23    321f49a    placement  \-       \-    \-     \-        \-    \-       \-  
 r23    de45d3c    clock tree +11.8    0     \-     \-        \-    \-       \-       port pass: +76 to +27 ps
 r23    de45d3c    global rt. +10.2    0     \-     0         \-    \-       \-       384 hold buffers
 r23    de45d3c    det. route \-       \-    \-     \-        0     \-       \-       417 upper nets, 9 below M6
+r23    de45d3c    filler     +12.8    \-    -5.4   \-        \-    \-       \-       trial crashed: upper net bare
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -53,8 +53,10 @@ r23 (an empty folder, eight threads) it took the furthest `core_clk` port
 register from +76 ps to +27 ps at the tree stage (placement estimate).
 
 At this commit r23 has routed to zero violations (9 of 417 upper clock
-nets with wire below M6 over the allowance) and is in its filler stage; its
-sign-off has not run, so neither change is signed off yet, and release 1.2
+nets with wire below M6 over the allowance) and is in its filler stage,
+started again after a crash that 06e4b0d mends (an upper clock net of a
+resized driver had lost its wire, `runs/r23_release.rst`); its sign-off
+has not run, so none of these changes is signed off yet, and release 1.2
 (r21's folder) stays the declared release. The probe
 `runs/probes/port_offsets.tcl` read +30.7 ps for the furthest `core_clk`
 port register on r23's detailed route with the flow's extraction, none over
