@@ -2,9 +2,9 @@
 .. r23_release.rst  Release run r23: port-register pass, from an empty folder
 .. ===========================================================================
 
-==================================================================
+===================================================================
 Run r23: Release Run with the Port-Register Pass, from Empty Folder
-==================================================================
+===================================================================
 
 A build of 8a2b181 from a clean checkout failed sign-off's port-register
 skew at SS in func mode: 10 of 1,269 port registers of ``core_clk`` over
