@@ -120,8 +120,30 @@ only the upper nets that have wire and routes the others with the signal
 nets, checking them for connectivity with the set-aside ones
 (``pcu_upper_nets_by_wire`` in ``flow/scripts/access_catalog.tcl``; the
 same in stage 5_4_eco). The filler stage started again at 06e4b0d from the
-same detailed route; its first routing trial passed the step that had
-crashed.
+same detailed route. From its log (``5_3_fillcell``):
 
-At this record's commit the filler stage of r23 is running; stage 5_4_eco,
-the finish stage and sign-off have not run.
+============================ =================================================
+Step (06e4b0d)               Outcome
+============================ =================================================
+Pass 1, before routing       as in the first start: 19 cells to SLVT, 12
+                             drivers resized (``wire31950`` among them), 12
+                             repeaters, 72 hold buffers, 193 nets off
+Routing                      trial 1 routed with no net taken off; two upper
+                             clock nets of the resized ``wire31950``
+                             (``clknet_3_2_0_core_clk_regs``, ``net31949``)
+                             routed with the signal nets; 0 markers left
+After pass 1 (fresh session) setup +0.6 ps, hold -7.2 ps, 2 signal pins over
+                             80 ps, 4 clock pins over 50 ps
+Pass 2                       ``wire31950``'s loads at 62.7 ps: BUFx24 gave
+                             58.4 ps and was undone for hold (-8.7 ps); one
+                             repeater for ``place21454`` (122.5 ps)
+============================ =================================================
+
+The two upper nets lost their M6/M7 wire with the resize and came back
+from the signal routing with more resistance, so ``wire31950``'s loads
+went from 49.2 ps to 62.7 ps, and setup from +12.8 ps to +0.6 ps. So
+06e4b0d mends the crash but not the repair: a driver on an upper clock net
+should keep its net's wire (resized in place, as stage 5_4_eco does for
+signal drivers) or be left to a stage that keeps it. The run was stopped
+in pass 2; stage 5_4_eco, the finish stage and sign-off of r23 have not
+run.

@@ -149,4 +149,5 @@ r23    de45d3c    clock tree +11.8    0     \-     \-        \-    \-       \-  
 r23    de45d3c    global rt. +10.2    0     \-     0         \-    \-       \-       384 hold buffers
 r23    de45d3c    det. route \-       \-    \-     \-        0     \-       \-       417 upper nets, 9 below M6
 r23    de45d3c    filler     +12.8    \-    -5.4   \-        \-    \-       \-       trial crashed: upper net bare
+r23    06e4b0d    filler     +0.6     \-    -7.2   \-        0     \-       \-       4 clock pins over 50; stopped
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -52,12 +52,16 @@ up to five rounds with the tree's drivers sized again after each. In run
 r23 (an empty folder, eight threads) it took the furthest `core_clk` port
 register from +76 ps to +27 ps at the tree stage (placement estimate).
 
-At this commit r23 has routed to zero violations (9 of 417 upper clock
-nets with wire below M6 over the allowance) and is in its filler stage,
-started again after a crash that 06e4b0d mends (an upper clock net of a
-resized driver had lost its wire, `runs/r23_release.rst`); its sign-off
-has not run, so none of these changes is signed off yet, and release 1.2
-(r21's folder) stays the declared release. The probe
+r23 routed to zero violations (9 of 417 upper clock nets with wire below
+M6 over the allowance) and did not finish: its filler stage resized a
+driver on an upper clock net (`wire31950`, 49.2 ps at a clock pin) and
+took that net's wire off. The routing trial then crashed; 06e4b0d avoids
+the crash by routing such nets with the signal nets, but they lost their
+M6/M7 wire and the driver's loads read 62.7 ps, with setup +0.6 ps and
+hold -7.2 ps after the first pass (`runs/r23_release.rst`). The run was
+stopped there. No layout with these changes has reached sign-off, so none
+of them is signed off, and release 1.2 (r21's folder) stays the declared
+release. The probe
 `runs/probes/port_offsets.tcl` read +30.7 ps for the furthest `core_clk`
 port register on r23's detailed route with the flow's extraction, none over
 50 ps; that is the flow's extraction, not sign-off's.
@@ -179,6 +183,9 @@ Weaknesses found and left:
   register at sign-off, but its placement is not known here, so the gap
   between estimate and sign-off is not measured by that pair. The pass
   acts at half the limit for that gap.
+- The filler stage's transition repair may resize a driver on an upper
+  clock net, which takes that net's M6/M7 wire off; routed again with the
+  signal nets, r23's such net left 4 clock pins over 50 ps. Not mended.
 - Of r23's 1,444 port registers, 124 reports over the rounds name a
   register with no nearer leaf within 20 um; the pass stops when a round
   finds nothing to do, at +27 ps in r23.
