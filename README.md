@@ -136,7 +136,14 @@ share, aging slack, clock transition at every tree pin, floorplan rules,
 scan shift and four-state reset checks, each failing on its bad input as it
 should; the hand-off views with their checks (r21).
 
-Open (the row of `signoff/pending`):
+Open (the rows of `signoff/pending`):
+
+- Port-register skew (sign-off, fails on a clean build): 58.9 ps against
+  50 ps at SS in func mode (`u_input.s1_phv[688]`, 10 of 1,269 port
+  registers over) in a sign-off of a clean build of 8a2b181. The
+  repeatable build (321f49a) and the tree stage's balancing (de45d3c) have
+  not reached sign-off: run r23 read +30.7 ps on its detailed route with
+  the flow's extraction and stopped in its filler stage (above).
 
 - Clock layers (project check, fails): 15 of 417 upper clock nets have
   pin-access wire off M6 and M7 beyond the stack allowance in r21. The
