@@ -68,7 +68,7 @@ port register on r23's detailed route with the flow's extraction, none over
 
 One project check fails, so the block is not fully closed against the
 exit criteria: clock layers, 15 of 417 upper clock nets with wire off M6
-and M7 beyond the 0.110 um pin-stack allowance (0.111 to 0.188 um, the
+and M7 beyond the 0.110 um pin-stack allowance (0.111 to 0.188 um,
 its `signoff/pending` row). The other 14 project checks passed.
 
 ### RTL freeze and change
