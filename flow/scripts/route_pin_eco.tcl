@@ -15,14 +15,15 @@
 #
 # 1. The block is extracted and judged in a fresh session
 #    (size_eco_judge.tcl) against the repair's limits.
-# 2. The driver of each signal pin over the limit may take a larger drive
-#    of its function and threshold at the same origin and orientation,
-#    only where the new master's pins hold every M1 shape that the wires
-#    of the cell's nets put on its pins, at least M1's spacing from the
-#    master's other M1 shapes. Its nets then keep their wire, and the
-#    extraction of their wire still holds. The smallest such master that
-#    the timer reads within the limit at every load is taken, or the
-#    largest, with setup and hold checked.
+# 2. The driver of each pin over its limit (signal or clock) may take a
+#    larger drive of its function and threshold at the same origin and
+#    orientation, only where the new master's pins hold every M1 shape
+#    that the wires of the cell's nets put on its pins, at least M1's
+#    spacing from the master's other M1 shapes. Its nets then keep their
+#    wire, the upper clock wire on M6 and M7 included, and the extraction
+#    of their wire still holds. The smallest such master that the timer
+#    reads within the limit at every load is taken, or the largest, with
+#    the block's worst setup and hold slack checked.
 # 3. The cells that the wider master overlaps move right within the row,
 #    over filler cells only (those go); a fixed cell, a clock tree cell or
 #    the row's end ends the search. The moved cells' nets lose their wire
@@ -422,7 +423,7 @@ proc pin_eco_slacks {} {
 
 # The resize of one driver, if a master fits: returns {master fillers
 # moves} or "" where none serves
-proc pin_eco_choose {inst slew} {
+proc pin_eco_choose {inst slew limit} {
   set old      [$inst getMaster]
   set landings [pin_eco_landings $inst]
   lassign [pin_eco_slacks] setup0 hold0
@@ -451,7 +452,7 @@ proc pin_eco_choose {inst slew} {
       [$master getName] $now $setup $hold [expr {$ok ? "" : ", refused for setup or hold"}]]
     if {$ok} {
       set chosen [list $master {*}$room]
-      if {$now <= $::pin_eco_slew_limit} {
+      if {$now <= $limit} {
         break
       }
     }
@@ -612,12 +613,8 @@ dict for {name entry} $drivers {
   set inst [$block findInst $name]
   pin_eco_line [format "driver  %-30s %-22s %5.1f ps%s" $name [[$inst getMaster] getName] $slew \
     [expr {$clocked ? ", clock net" : ""}]]
-  if {$clocked} {
-    pin_eco_line "  kept    its net carries a clock, which the tree stage serves"
-    continue
-  }
   set old [[$inst getMaster] getName]
-  set choice [pin_eco_choose $inst $slew]
+  set choice [pin_eco_choose $inst $slew [expr {$clocked ? $::pin_eco_clock_limit : $::pin_eco_slew_limit}]]
   if {$choice eq ""} {
     pin_eco_line "  kept    no larger drive fits the wire and the row"
     continue

@@ -12,11 +12,12 @@
 #    (runs/r09_release.rst).
 # 2. Transition. The driver of each signal pin still over the signal limit,
 #    and of each clock pin over the clock limit, takes a larger drive of its
-#    function and threshold. The threshold swap cannot mend a driver that
-#    is SLVT already (runs/r09_transition.rst: 7 of 7 pins on c9). A
-#    signal net that loses more than size_eco_wire_bound of transition
-#    along its wire, or whose driver has no larger drive, takes a repeater
-#    instead (step 2b).
+#    function and threshold; a clock driver on an upper clock net (M6 and
+#    M7, clock_route.tcl) is left to stage 5_4_eco, which keeps that wire.
+#    The threshold swap cannot mend a driver that is SLVT already
+#    (runs/r09_transition.rst: 7 of 7 pins on c9). A signal net that loses
+#    more than size_eco_wire_bound of transition along its wire, or whose
+#    driver has no larger drive, takes a repeater instead (step 2b).
 # 2c. Hold. In the first pass, hold buffers up to size_eco_hold_margin,
 #    within the setup margin.
 # 3. Routing. The resized cells, the repeaters and the hold buffers are
@@ -291,6 +292,24 @@ proc size_eco_drivers {label} {
   return $drivers
 }
 
+# The upper clock nets (clock_route.tcl) with wire on a cell's pins, by
+# name. Routing here takes a resized cell's nets off and routes them again
+# with the signal nets, which need not keep to M6 and M7, so such a driver
+# is left to stage 5_4_eco (route_pin_eco.tcl), which resizes in place and
+# keeps the wire.
+proc size_eco_upper_nets_of {inst} {
+  cr_init
+  set wired [lindex [pcu_upper_nets_by_wire] 0]
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $wired $net] >= 0} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # Each driver takes the smallest larger drive that the timer, on the
 # present wires, reads within its limit at every load, or the largest. In
 # the first trial one step up left two of 17 nets over 80 ps at sign-off
@@ -309,6 +328,15 @@ proc size_eco_resize {drivers} {
     set old     [[$inst getMaster] getName]
     set larger  [size_eco_larger_masters $old]
     set limit   [expr {$clocked ? $::size_eco_clock_limit : $::size_eco_slew_limit}]
+    set upper   {}
+    if {$clocked} {
+      set upper [size_eco_upper_nets_of $inst]
+    }
+    if {[llength $upper] > 0} {
+      size_eco_line [format "  kept    %-40s %-22s %5.1f ps, on upper clock nets %s: stage 5_4_eco resizes it with their wire kept" \
+        $name $old $slew [join $upper {, }]]
+      continue
+    }
     if {[llength $larger] == 0} {
       size_eco_line [format "  kept    %-40s %-22s %5.1f ps, no larger drive" $name $old $slew]
       continue
