@@ -34,7 +34,7 @@ Two changes answer it:
 r23 is ``make finish`` in a clean clone with ``build`` linked to an empty
 folder, on eight threads. Synthesis to placement ran at 321f49a, and the
 tree stage to detailed route at de45d3c, and the filler stage at 06e4b0d
-(the tree stage was started six times on the same placement while the pass
+and at 2fb89a4 (the tree stage was started six times on the same placement while the pass
 was written; each start is listed below).
 
 Repeatability
@@ -139,11 +139,65 @@ Pass 2                       ``wire31950``'s loads at 62.7 ps: BUFx24 gave
                              repeater for ``place21454`` (122.5 ps)
 ============================ =================================================
 
-The two upper nets lost their M6/M7 wire with the resize and came back
-from the signal routing with more resistance, so ``wire31950``'s loads
-went from 49.2 ps to 62.7 ps, and setup from +12.8 ps to +0.6 ps. So
-06e4b0d mends the crash but not the repair: a driver on an upper clock net
-should keep its net's wire (resized in place, as stage 5_4_eco does for
-signal drivers) or be left to a stage that keeps it. The run was stopped
-in pass 2; stage 5_4_eco, the finish stage and sign-off of r23 have not
-run.
+The repair's routing takes the wire off every net of a resized cell, so
+the two upper nets lost their M6/M7 wire with the resize and came back
+from the signal routing with more resistance: ``wire31950``'s loads went
+from 49.2 ps to 62.7 ps, and setup from +12.8 ps to +0.6 ps. The run was
+stopped in pass 2.
+
+Filler stage, third start
+=========================
+
+From 2fb89a4 the filler stage keeps a clock driver that has an upper
+clock net with wire on its pins, and stage 5_4_eco resizes clock drivers
+in place with their wire kept, as it does signal drivers. Before that
+start, the stage 5_4_eco procedures read r23's detailed route (a probe
+session, geometry only): BUFx12 keeps both M1 landings of ``wire31950``
+with no cell to move, and BUFx12f, BUFx16f and BUFx24 lose the contact on
+``Y``. The filler stage started again at 2fb89a4 from the same detailed
+route (``make finish`` in a clean clone with r23's build folder). From its
+report (``5_3_size_eco.rpt``) and log (``5_3_fillcell``):
+
+============================ =================================================
+Step (2fb89a4)               Outcome
+============================ =================================================
+Setup                        19 cells to SLVT, setup -1.5 to +12.8 ps, as
+                             before
+Pass 1                       11 drivers resized; ``wire31950`` (49.2 ps)
+                             kept on its upper nets; 12 repeaters; 69 hold
+                             buffers; 185 nets routed again; trial 1 routed
+                             (54 min, 37 of them in one single-threaded
+                             guide-tiles round), 0 markers
+After pass 1 (flow judge)    setup +12.6 ps, hold +2.8 ps, 2 signal pins
+                             over 80 ps, 0 clock pins over 50 ps
+Pass 2                       ``_57045_`` resized; one repeater for
+                             ``place21454`` (115.5 ps, 55.5 ps lost on the
+                             wire); ``wire31942`` kept (84.4 ps, far loads at
+                             15.3 ps of setup slack); 4 nets routed again,
+                             0 markers; setup +12.6 ps, hold +2.8 ps, 2
+                             signal pins over 80 ps, 0 clock pins over 50 ps
+Pass 3                       ``place21454`` BUFx4 to BUFx10 (90.0 to 74.7 ps);
+                             2 nets routed again; trial 1 routed; the
+                             stage's own route then found six upper clock
+                             nets without wire, routed them with the signal
+                             nets and stopped: DRT-0218 "Guide is not
+                             connected to design for net net31949", FLW-0966,
+                             after 3 h 51 min
+============================ =================================================
+
+The six nets are the inputs and outputs of the tree's three long-wire
+buffers ``wire31948``, ``wire31950`` and ``wire31954`` (BUFx10, SLVT):
+``clknet_3_0_0_core_clk_regs``, ``clknet_3_2_0_core_clk_regs``,
+``clknet_3_6_0_core_clk_regs``, ``net31947``, ``net31949`` and
+``net31953``. In the database that the stage wrote when it stopped
+(``5_3_size_eco_stopped_3.odb``) none of them has wire, and only
+``net31949`` has guides (78). Pass 2's extraction
+(``5_3_size_eco_2.spef``) still has their wire (48 to 57 resistors each),
+and the connectivity check after pass 2's routing passed. No step of
+``flow/scripts/route_size_eco.tcl`` in pass 3 resized, moved or took the
+wire off any cell or net of those six; the steps in between are the
+judging session, the resize of ``place21454`` with its legalization (one
+cell moved, 1.6 um) and the incremental global route. The cause of the
+loss is not known. Stage 5_4_eco, the finish stage and sign-off of r23
+have not run, so the clock-driver path of stage 5_4_eco has not run
+either.

@@ -150,4 +150,5 @@ r23    de45d3c    global rt. +10.2    0     \-     0         \-    \-       \-  
 r23    de45d3c    det. route \-       \-    \-     \-        0     \-       \-       417 upper nets, 9 below M6
 r23    de45d3c    filler     +12.8    \-    -5.4   \-        \-    \-       \-       trial crashed: upper net bare
 r23    06e4b0d    filler     +0.6     \-    -7.2   \-        0     \-       \-       4 clock pins over 50; stopped
+r23    2fb89a4    filler     +12.6    \-    +2.8   \-        0     \-       \-       pass 3 stopped: DRT-0218
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

@@ -53,15 +53,20 @@ r23 (an empty folder, eight threads) it took the furthest `core_clk` port
 register from +76 ps to +27 ps at the tree stage (placement estimate).
 
 r23 routed to zero violations (9 of 417 upper clock nets with wire below
-M6 over the allowance) and did not finish: its filler stage resized a
-driver on an upper clock net (`wire31950`, 49.2 ps at a clock pin) and
-took that net's wire off. The routing trial then crashed; 06e4b0d avoids
-the crash by routing such nets with the signal nets, but they lost their
-M6/M7 wire and the driver's loads read 62.7 ps, with setup +0.6 ps and
-hold -7.2 ps after the first pass (`runs/r23_release.rst`). The run was
-stopped there. No layout with these changes has reached sign-off, so none
-of them is signed off, and release 1.2 (r21's folder) stays the declared
-release. The probe
+M6 over the allowance) and has not finished. Its filler stage, at
+06e4b0d, resized a driver on an upper clock net (`wire31950`, 49.2 ps at
+a clock pin); the repair's routing takes the wire off a resized cell's
+nets, so those nets lost their M6/M7 wire and the driver's loads read
+62.7 ps. From 2fb89a4 the filler stage keeps such a driver, and stage
+5_4_eco resizes clock drivers in place with their wire kept. Started again
+at 2fb89a4, the filler stage read setup +12.6 ps, hold +2.8 ps, 2 signal
+pins over 80 ps and no clock pin over 50 ps after its first and second
+passes (flow judge), and its third pass stopped in routing (DRT-0218): six
+upper clock nets, those of the tree's long-wire buffers `wire31948`,
+`wire31950` and `wire31954`, had lost their wire after the second pass,
+for a cause not known (`runs/r23_release.rst`). No layout with these
+changes has reached sign-off, so none of them is signed off, and release
+1.2 (r21's folder) stays the declared release. The probe
 `runs/probes/port_offsets.tcl` read +30.7 ps for the furthest `core_clk`
 port register on r23's detailed route with the flow's extraction, none over
 50 ps; that is the flow's extraction, not sign-off's.
@@ -143,7 +148,8 @@ Open (the rows of `signoff/pending`):
   registers over) in a sign-off of a clean build of 8a2b181. The
   repeatable build (321f49a) and the tree stage's balancing (de45d3c) have
   not reached sign-off: run r23 read +30.7 ps on its detailed route with
-  the flow's extraction and stopped in its filler stage (above).
+  the flow's extraction and stopped in the third pass of its filler stage
+  (above).
 
 - Clock layers (project check, fails): 15 of 417 upper clock nets have
   pin-access wire off M6 and M7 beyond the stack allowance in r21. The
@@ -190,9 +196,13 @@ Weaknesses found and left:
   register at sign-off, but its placement is not known here, so the gap
   between estimate and sign-off is not measured by that pair. The pass
   acts at half the limit for that gap.
-- The filler stage's transition repair may resize a driver on an upper
-  clock net, which takes that net's M6/M7 wire off; routed again with the
-  signal nets, r23's such net left 4 clock pins over 50 ps. Not mended.
+- Six upper clock nets lost their wire between the second and third
+  passes of r23's filler stage at 2fb89a4, with no step of the repair
+  touching them, and the stage stopped (DRT-0218). The cause is not known
+  and not mended.
+- Stage 5_4_eco's resize of clock drivers (2fb89a4) has not run on any
+  layout; a probe session read only that BUFx12 keeps `wire31950`'s M1
+  landings on r23's detailed route.
 - Of r23's 1,444 port registers, 124 reports over the rounds name a
   register with no nearer leaf within 20 um; the pass stops when a round
   finds nothing to do, at +27 ps in r23.
