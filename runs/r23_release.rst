@@ -197,7 +197,15 @@ and the connectivity check after pass 2's routing passed. No step of
 ``flow/scripts/route_size_eco.tcl`` in pass 3 resized, moved or took the
 wire off any cell or net of those six; the steps in between are the
 judging session, the resize of ``place21454`` with its legalization (one
-cell moved, 1.6 um) and the incremental global route. The cause of the
-loss is not known. Stage 5_4_eco, the finish stage and sign-off of r23
+cell moved, 1.6 um) and the incremental global route. OpenROAD's
+incremental global router destroys the wire of each net that it holds as
+changed (``GlobalRouter::updateDirtyNets``, read in a public copy of its
+source, not in this machine's build). The probe
+``runs/probes/upper_wire_loss.tcl`` repeated the repair's steps up to that
+global route on r23's detailed route, with ``place21454`` to BUFx10 and
+``_57045_`` to INVx5, and with a detailed route between the rounds in an
+earlier form: no upper net lost its wire, and the probe named the one
+whose wire it took off on purpose. So those steps alone, on a fresh
+session, do not reproduce the loss, and its cause is not known. Stage 5_4_eco, the finish stage and sign-off of r23
 have not run, so the clock-driver path of stage 5_4_eco has not run
 either.

@@ -198,8 +198,10 @@ Weaknesses found and left:
   acts at half the limit for that gap.
 - Six upper clock nets lost their wire between the second and third
   passes of r23's filler stage at 2fb89a4, with no step of the repair
-  touching them, and the stage stopped (DRT-0218). The cause is not known
-  and not mended.
+  touching them, and the stage stopped (DRT-0218). The probe
+  `runs/probes/upper_wire_loss.tcl` did not reproduce the loss with the
+  repair's steps on r23's detailed route. The cause is not known and not
+  mended.
 - Stage 5_4_eco's resize of clock drivers (2fb89a4) has not run on any
   layout; a probe session read only that BUFx12 keeps `wire31950`'s M1
   landings on r23's detailed route.
