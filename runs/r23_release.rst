@@ -206,6 +206,15 @@ global route on r23's detailed route, with ``place21454`` to BUFx10 and
 ``_57045_`` to INVx5, and with a detailed route between the rounds in an
 earlier form: no upper net lost its wire, and the probe named the one
 whose wire it took off on purpose. So those steps alone, on a fresh
-session, do not reproduce the loss, and its cause is not known. Stage 5_4_eco, the finish stage and sign-off of r23
+session, do not reproduce the loss, and its cause is not known.
+
+Since the incremental global route is the one step of the window known to
+destroy wire, the repair now detaches the upper nets' wire while that
+router runs and attaches it again after it, and reports any upper net that
+has no wire on the way in (``size_eco_hold_upper`` and
+``size_eco_release_upper`` in ``flow/scripts/route_size_eco.tcl``). The
+probe with ``PROBE_HOLD=1`` ran those procedures on r23's detailed route:
+all 417 upper nets kept their wire and were connected after each round.
+The filler stage has not run with them. Stage 5_4_eco, the finish stage and sign-off of r23
 have not run, so the clock-driver path of stage 5_4_eco has not run
 either.

@@ -807,6 +807,40 @@ proc size_eco_detailed_route {label args} {
 set ::env(CLOCK_ROUTE_PASS) procs
 source [file join [file dirname [file normalize [info script]]] clock_route.tcl]
 
+# OpenROAD's incremental global router destroys the wire of each net that
+# it holds as changed (GlobalRouter::updateDirtyNets). The upper clock
+# nets' wire is therefore detached from its nets while that router runs
+# and attached again after it, and the upper nets without wire are
+# reported on the way in. size_eco_hold_upper returns {net wire-id} lines
+# for size_eco_release_upper.
+proc size_eco_hold_upper {label} {
+  cr_init
+  lassign [pcu_upper_nets_by_wire] wired bare
+  if {[llength $bare] > 0} {
+    size_eco_line "routing: $label: [llength $bare] upper clock nets without wire before the global route: [lmap net $bare {$net getName}]"
+  }
+  set held {}
+  foreach net $wired {
+    set wire [$net getWire]
+    lappend held [list [$net getName] [$wire getId]]
+    $wire detach
+  }
+  return $held
+}
+
+proc size_eco_release_upper {held} {
+  set block [ord::get_db_block]
+  foreach entry $held {
+    lassign $entry name id
+    set net  [$block findNet $name]
+    set wire [odb::dbWire_getWire $block $id]
+    if {$net eq "NULL" || $wire eq "NULL" || [$wire getNet] ne "NULL" || [$net getWire] ne "NULL"} {
+      utl::error FLW 947 "route_size_eco: the upper clock wire of $name cannot be attached again"
+    }
+    $wire attach $net
+  }
+}
+
 # Legalization of the resized cells and incremental routing of their nets
 # and of the marked ones. Returns the router's report.
 proc size_eco_route {pass resized marked obstacles} {
@@ -814,6 +848,7 @@ proc size_eco_route {pass resized marked obstacles} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
   set_global_routing_layer_adjustment M2-M5 0.15
   set_global_routing_layer_adjustment M6-M7 0.10
+  set held [size_eco_hold_upper "pass $pass"]
   global_route -start_incremental
 
   set blocked {}
@@ -887,6 +922,7 @@ proc size_eco_route {pass resized marked obstacles} {
   }
   size_eco_line "routing: [llength $nets] nets routed again, [llength $marked] of them from the router's markers"
   global_route -end_incremental
+  size_eco_release_upper $held
 
   set unguided {}
   foreach net $nets {
@@ -950,6 +986,7 @@ proc size_eco_route {pass resized marked obstacles} {
         lappend others [$net getName]
       }
     }
+    set held [size_eco_hold_upper "pass ${pass}b"]
     global_route -start_incremental
     foreach name [lsort -unique $repeaters] {
       set buffer [$block findInst $name]
@@ -985,6 +1022,7 @@ proc size_eco_route {pass resized marked obstacles} {
       $iterm connect $net
     }
     global_route -end_incremental
+    size_eco_release_upper $held
     set report $::env(REPORTS_DIR)/5_3_size_eco_drc_${pass}b.rpt
     file delete $report
     lset args 1 $report

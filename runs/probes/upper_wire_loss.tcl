@@ -14,7 +14,11 @@
 # none after. With PROBE_ROUTE=1 a detailed route with the upper nets set
 # aside, as in the repair, runs between the first and the second round. A
 # last round takes the wire off one upper net on purpose and prints FAIL
-# unless the probe names it. On r23's detailed route (5_2_route.odb), with
+# unless the probe names it. With PROBE_HOLD=1 the round holds the upper
+# wire aside around the global route with the stage's own procedures
+# (size_eco_hold_upper and size_eco_release_upper, read from
+# route_size_eco.tcl) and checks the upper nets' connectivity after each
+# round. On r23's detailed route (5_2_route.odb), with
 # place21454 to BUFx10 and _57045_ to INVx5 (SLVT), no round lost an upper
 # net and the bad input was named (without PROBE_ROUTE). An earlier form of
 # the probe, with the detailed route between the rounds and place28505 to
@@ -33,6 +37,27 @@ source [file join $scripts clock_route.tcl]
 read_db $::env(PROBE_ODB)
 cr_init
 
+# The stage's procedures that hold the upper wire aside, read from its
+# script, which cannot be sourced alone
+set ::probe_hold [expr {[info exists ::env(PROBE_HOLD)] && $::env(PROBE_HOLD) eq "1"}]
+if {$::probe_hold} {
+  proc size_eco_line {line} {
+    puts "probe: $line"
+  }
+  set handle [open [file join $scripts route_size_eco.tcl]]
+  set text [read $handle]
+  close $handle
+  foreach name {size_eco_hold_upper size_eco_release_upper} {
+    set start [string first "proc $name " $text]
+    if {$start < 0} {
+      puts "FAIL probe: no $name in route_size_eco.tcl"
+      exit 1
+    }
+    set end [string first "\n\}\n" $text $start]
+    eval [string range $text $start [expr {$end + 2}]]
+  }
+}
+
 proc probe_wired_upper {} {
   return [lmap net [lindex [pcu_upper_nets_by_wire] 0] {$net getName}]
 }
@@ -48,9 +73,15 @@ proc probe_round {label cell master {victim ""}} {
   }
   $inst swapMaster [[ord::get_db] findMaster $master]
   set before [probe_wired_upper]
+  if {$victim ne ""} {
+    odb::dbWire_destroy [[$block findNet $victim] getWire]
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
   set_global_routing_layer_adjustment M2-M5 0.15
   set_global_routing_layer_adjustment M6-M7 0.10
+  if {$::probe_hold} {
+    set held [size_eco_hold_upper "probe $label"]
+  }
   global_route -start_incremental
   set locked {}
   foreach other [$block getInsts] {
@@ -78,10 +109,11 @@ proc probe_round {label cell master {victim ""}} {
     $iterm disconnect
     $iterm connect $net
   }
-  if {$victim ne ""} {
-    odb::dbWire_destroy [[$block findNet $victim] getWire]
-  }
   global_route -end_incremental
+  if {$::probe_hold} {
+    size_eco_release_upper $held
+    cr_check_connected [lindex [pcu_upper_nets_by_wire] 0] "probe $label"
+  }
   set after [probe_wired_upper]
   set lost [lmap name $before {expr {[lsearch -exact $after $name] < 0 ? $name : [continue]}}]
   puts "probe $label: $cell to $master; [llength $before] upper nets with wire before, [llength $after] after; lost: [expr {[llength $lost] ? $lost : {none}}]"

@@ -200,8 +200,12 @@ Weaknesses found and left:
   passes of r23's filler stage at 2fb89a4, with no step of the repair
   touching them, and the stage stopped (DRT-0218). The probe
   `runs/probes/upper_wire_loss.tcl` did not reproduce the loss with the
-  repair's steps on r23's detailed route. The cause is not known and not
-  mended.
+  repair's steps on r23's detailed route. The cause is not known. The
+  repair now holds the upper wire detached around its incremental global
+  route, the one step there known to destroy wire, and reports upper nets
+  without wire on the way in; the filler stage has not run with that, and
+  its stop FLW-0947 (wire that cannot be attached again) was not given a
+  bad input.
 - Stage 5_4_eco's resize of clock drivers (2fb89a4) has not run on any
   layout; a probe session read only that BUFx12 keeps `wire31950`'s M1
   landings on r23's detailed route.
