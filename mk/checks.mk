@@ -156,7 +156,7 @@ check-vt-share:
 
 # The project's own checks of the routed block, each run even when another
 # fails
-OWN_CHECKS := check-clock-layers check-clock-layers-fault check-clock-connect-fault check-aging-slack check-aging-slack-fault check-clock-slew \
+OWN_CHECKS := check-clock-layers check-clock-layers-fault check-clock-connect-fault check-upper-wire-fault check-aging-slack check-aging-slack-fault check-clock-slew \
   check-clock-slew-fault check-vt-share check-vt-share-fault check-floorplan-final check-scan check-scan-fault check-xprop check-xprop-fault \
   check-pin-order-fault
 
@@ -175,7 +175,7 @@ own-checks:
 
 # Bad inputs of the routed-block checks
 .PHONY: check-vt-share-fault check-aging-slack-fault check-clock-layers-fault check-clock-slew-fault \
-  check-clock-connect-fault
+  check-clock-connect-fault check-upper-wire-fault
 
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_OUT)
@@ -217,6 +217,19 @@ check-clock-connect-fault:
 	  test -n "$$net" && grep -F "clock_route:   open    $$net:" $(CHECKS_OUT)/clock_wire_open.log
 	grep -q '^FAULT fail: ' $(CHECKS_OUT)/clock_wire_open.log
 	@echo "clock connectivity check fails on the moved load as expected"
+
+# An upper clock net with its wire taken off must fail the check that the
+# routed-block repair and stage 5_4_eco make before each routing step,
+# which passes on the routed block, and the failure must name the net.
+check-upper-wire-fault:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(FINAL_ODB) RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	  $(OPENROAD) tests/cases/upper_wire_bare.tcl > $(CHECKS_OUT)/upper_wire_bare.log 2>&1
+	grep -q '^CONTROL pass ' $(CHECKS_OUT)/upper_wire_bare.log
+	net=$$(sed -n 's/^BAD NET //p' $(CHECKS_OUT)/upper_wire_bare.log); \
+	  test -n "$$net" && grep '^\[ERROR FLW-0948\] fault: 1 of ' $(CHECKS_OUT)/upper_wire_bare.log | grep -qF -- ": $$net"
+	grep -q '^FAULT fail: FLW-0948$$' $(CHECKS_OUT)/upper_wire_bare.log
+	@echo "upper clock wire check fails on the net without wire as expected"
 
 # BUFx2 in place of every BUFx12f of the clock trees must fail the slew
 # limit at SS. The swap leaves the wires alone, so the good database's SPEF

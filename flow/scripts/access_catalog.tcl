@@ -75,12 +75,8 @@ proc pcu_take_off_wires {names} {
   return $taken
 }
 
-# The upper clock nets (flow/scripts/clock_route.tcl, cr_upper_nets) that
-# have wire. The repair takes the wire off every net of a resized cell, so
-# an upper net whose driver or load was resized has none, and the router
-# routes it with the signal nets (from its M6/M7 guides) instead of keeping
-# it aside as special wire; setting aside a net without wire crashed the
-# session (signal 11 in dbWirePathItr::begin). Returns {with without}.
+# The upper clock nets (flow/scripts/clock_route.tcl, cr_upper_nets), as
+# {with without}: those that have wire and those that have none.
 proc pcu_upper_nets_by_wire {} {
   set with    {}
   set without {}
@@ -95,6 +91,40 @@ proc pcu_upper_nets_by_wire {} {
     }
   }
   return [list $with $without]
+}
+
+# Every upper clock net listed in clock_route/upper.txt must be in the
+# block and have its wire. The routed-block repair (route_size_eco.tcl),
+# its trials (size_eco_trial.tcl) and stage 5_4_eco (route_pin_eco.tcl)
+# set that wire aside as special wire for each detailed route and route
+# the other nets around it, so an upper net without wire is routed by
+# nobody: it would leave the stage open, or stop the router on the net's
+# guides (DRT-0218). Stops with FLW-0948, naming each such net, and
+# otherwise returns the upper nets.
+proc pcu_require_upper_wire {label} {
+  set handle [open [file join $::cr_work upper.txt]]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[llength $names] == 0} {
+    utl::error FLW 948 "$label: no upper clock net listed in clock_route/upper.txt"
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  set bare {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend bare "$name (not in the block)"
+    } elseif {[$net getWire] eq "NULL"} {
+      lappend bare $name
+    } else {
+      lappend nets $net
+    }
+  }
+  if {[llength $bare] > 0} {
+    utl::error FLW 948 "$label: [llength $bare] of [llength $names] upper clock nets without wire: [join $bare {, }]"
+  }
+  return $nets
 }
 
 # Guides for a net that the incremental global router left without any:

@@ -31,7 +31,11 @@
 #    box guides (access_catalog.tcl) where a pin has left its routing
 #    cell. Trials in child sessions (size_eco_trial.tcl) find the pins of
 #    DRT-1231, as in the repair's routing; the upper clock wire is set
-#    aside meanwhile (clock_route.tcl).
+#    aside meanwhile (clock_route.tcl), and each upper clock net must have
+#    its wire before each route (pcu_require_upper_wire,
+#    access_catalog.tcl). This stage runs no incremental global route, the
+#    step that takes the wire off nets whose pins the detailed router gave
+#    new access points (route_size_eco.tcl, size_eco_hold_upper).
 # 4. Filler cells close the rows again, the block is extracted and judged
 #    again, and every resized driver's nets and every routed net must
 #    reach all their terminals.
@@ -486,7 +490,7 @@ proc pin_eco_gcell {iterm} {
 # of its cell, then the same route in this session
 proc pin_eco_route {names} {
   set block  [ord::get_db_block]
-  set upper  [cr_upper_nets]
+  set upper  [pcu_require_upper_wire "route_pin_eco: routing"]
   set odb    $::env(RESULTS_DIR)/5_4_eco_trial.odb
   set list   $::env(RESULTS_DIR)/5_4_eco_trial.nets
   set out    $::env(RESULTS_DIR)/5_4_eco_trial.tsv
@@ -560,7 +564,7 @@ proc pin_eco_route {names} {
   set taken [pcu_take_off_wires $names]
   lassign [pcu_clear_access] highest pins ports
   pin_eco_line "routing: $taken nets taken off; pin-access catalog cleared"
-  set aside [cr_set_aside [lindex [pcu_upper_nets_by_wire] 0]]
+  set aside [cr_set_aside [pcu_require_upper_wire "route_pin_eco: routing"]]
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$args} message]
   set output [utl::teeStringEnd]

@@ -718,7 +718,7 @@ set ::size_eco_trials 4
 proc size_eco_detailed_route {label args} {
   set block [ord::get_db_block]
   cr_init
-  set upper [cr_upper_nets]
+  set upper [pcu_require_upper_wire "route_size_eco: routing $label"]
 
   set odb   $::env(RESULTS_DIR)/5_3_size_eco_trial.odb
   set list  $::env(RESULTS_DIR)/5_3_size_eco_trial_$label.nets
@@ -786,11 +786,7 @@ proc size_eco_detailed_route {label args} {
   set taken [pcu_take_off_wires $names]
   lassign [pcu_clear_access] highest pins ports
   size_eco_line "routing: $taken nets taken off; pin-access catalog cleared (indices 0 to $highest on $pins master pins, $ports port access points)"
-  lassign [pcu_upper_nets_by_wire] wired bare_upper
-  if {[llength $bare_upper] > 0} {
-    size_eco_line "routing: [llength $bare_upper] upper clock nets of resized cells routed with the signal nets: [lmap net $bare_upper {$net getName}]"
-  }
-  set aside [cr_set_aside $wired]
+  set aside [cr_set_aside [pcu_require_upper_wire "route_size_eco: routing $label"]]
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$args} message]
   set output [utl::teeStringEnd]
@@ -799,7 +795,7 @@ proc size_eco_detailed_route {label args} {
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $output]]
     utl::error FLW 966 "route_size_eco: the detailed router stopped after a trial had routed ($message) [join $pins {; }]"
   }
-  cr_check_connected [concat [cr_take_back $aside] $bare_upper] "eco routing"
+  cr_check_connected [cr_take_back $aside] "eco routing"
 }
 
 # The clock passes' procedures (cr_set_aside, cr_take_back, the
@@ -807,20 +803,31 @@ proc size_eco_detailed_route {label args} {
 set ::env(CLOCK_ROUTE_PASS) procs
 source [file join [file dirname [file normalize [info script]]] clock_route.tcl]
 
-# OpenROAD's incremental global router destroys the wire of each net that
-# it holds as changed (GlobalRouter::updateDirtyNets). The upper clock
-# nets' wire is therefore detached from its nets while that router runs
-# and attached again after it, and the upper nets without wire are
-# reported on the way in. size_eco_hold_upper returns {net wire-id} lines
-# for size_eco_release_upper.
+# OpenROAD's incremental global router destroys, when it ends
+# (global_route -end_incremental), the wire of every net that it holds as
+# changed (GlobalRouter::updateDirtyNets), and of every net that crosses a
+# routing cell left over capacity, which it routes again. A net counts as
+# changed when a cell on it moves or changes master, when one of its pins
+# is connected or disconnected, and when the detailed router writes new
+# access points on one of its pins. The router does that as the global
+# route ends, once a detailed route has run in the same session
+# (TritonRoute::updateDirtyPAData): for each cell of a new or changed
+# unique class of cells (master, orientation, place on the tracks) and for
+# the cells abutting a changed cell in its row. So from the second pass
+# on, a resize here takes the wire off nets that no step touched: in run
+# r23's filler stage (2fb89a4) the third pass resized place21454 to BUFx10
+# and six upper clock nets, on the long-wire buffers wire31948, wire31950
+# and wire31954, lost their wire. The upper nets' wire is therefore
+# detached from its nets while that router runs and attached again after
+# it; each upper net must have its wire on the way in
+# (pcu_require_upper_wire, access_catalog.tcl). The probe
+# runs/probes/pin_access_wire_loss.tcl shows the loss on a routed block
+# and its absence with the wire detached. size_eco_hold_upper returns
+# {net wire-id} lines for size_eco_release_upper.
 proc size_eco_hold_upper {label} {
   cr_init
-  lassign [pcu_upper_nets_by_wire] wired bare
-  if {[llength $bare] > 0} {
-    size_eco_line "routing: $label: [llength $bare] upper clock nets without wire before the global route: [lmap net $bare {$net getName}]"
-  }
   set held {}
-  foreach net $wired {
+  foreach net [pcu_require_upper_wire "route_size_eco: $label, before the global route"] {
     set wire [$net getWire]
     lappend held [list [$net getName] [$wire getId]]
     $wire detach
@@ -848,7 +855,7 @@ proc size_eco_route {pass resized marked obstacles} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
   set_global_routing_layer_adjustment M2-M5 0.15
   set_global_routing_layer_adjustment M6-M7 0.10
-  set held [size_eco_hold_upper "pass $pass"]
+  set held [size_eco_hold_upper "routing $pass"]
   global_route -start_incremental
 
   set blocked {}
@@ -986,7 +993,7 @@ proc size_eco_route {pass resized marked obstacles} {
         lappend others [$net getName]
       }
     }
-    set held [size_eco_hold_upper "pass ${pass}b"]
+    set held [size_eco_hold_upper "routing ${pass}b"]
     global_route -start_incremental
     foreach name [lsort -unique $repeaters] {
       set buffer [$block findInst $name]

@@ -37,7 +37,7 @@ set names  [split [string trim [read $handle]] "\n"]
 close $handle
 pcu_take_off_wires $names
 pcu_clear_access
-cr_set_aside [lindex [pcu_upper_nets_by_wire] 0]
+cr_set_aside [pcu_require_upper_wire "routing trial"]
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$::env(TRIAL_ARGS)} message]
 set output [utl::teeStringEnd]
