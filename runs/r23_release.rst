@@ -218,3 +218,55 @@ all 417 upper nets kept their wire and were connected after each round.
 The filler stage has not run with them. Stage 5_4_eco, the finish stage and sign-off of r23
 have not run, so the clock-driver path of stage 5_4_eco has not run
 either.
+
+Cause of the lost upper wire
+============================
+
+After the run, the incremental global router's source (a public copy of
+OpenROAD's, not this machine's build) was read further. At
+``global_route -end_incremental`` it destroys the wire of every net that
+it holds as changed (``GlobalRouter::updateDirtyNets``). A net counts as
+changed when a cell on it moves or changes master, when one of its pins is
+connected or disconnected, and when the detailed router writes new access
+points on one of its pins (``GRouteDbCbk::inDbITermPostSetAccessPoints``).
+The global router asks the detailed router to bring its pin access up to
+date as the incremental route ends (``TritonRoute::updateDirtyPAData``),
+which does something only once a detailed route has run in the same
+session; it then recomputes the access of each cell of a new or changed
+unique class of cells and of the cells abutting a changed cell in its row
+(``FlexPA::updateDirtyInsts``), and writes their access points back.
+
+The probe ``runs/probes/pin_access_wire_loss.tcl`` (05abf83) shows this on
+this machine's build, on ORFS's own ``gcd`` design for ASAP7 routed with
+the stock flow (four threads), with ``_271_`` INVx1 to INVxp67 (same
+width) inside the incremental global route:
+
+============================================ ==================================
+Session                                      Other nets without wire after it
+============================================ ==================================
+Fresh, no detailed route before              0 of 431 nets with wire
+One detailed-router round before             32 (cells in ``_271_``'s row and
+                                             INVx1 cells elsewhere)
+One detailed-router round before, every      0
+other net's wire detached meanwhile
+============================================ ==================================
+
+In r23's filler stage at 2fb89a4, passes 1 and 2 had routed in the same
+session, and pass 3 resized ``place21454`` to BUFx10, the master of the
+three long-wire buffers whose six nets lost their wire, and legalized it
+1.6 um away. That fits this mechanism; the exact path (same unique class
+or abutting cells) was not read on r23's block, whose build folder is
+gone. The probe ``runs/probes/upper_wire_loss.tcl`` did not reproduce the
+loss because its resize of ``place21454`` came before any detailed route
+in its session.
+
+The mend (05abf83) keeps 0b0ef38's hold, now with its reason, and turns
+the report on the way in into a stop: each routing step of the filler
+stage, its trials and stage 5_4_eco requires every upper clock net listed
+in ``clock_route/upper.txt`` to have wire, or stops with FLW-0948 naming
+the nets (``pcu_require_upper_wire`` in ``flow/scripts/access_catalog.tcl``).
+Stage 5_4_eco runs no incremental global route. The own check
+``make check-upper-wire-fault`` (``tests/cases/upper_wire_bare.tcl``) takes
+one upper net's wire off and wants FLW-0948 naming it; on the ``gcd``
+block, with five of its nets listed as upper nets, it passed, and with the
+check as it stood at 0b0ef38 (a report) it failed.

@@ -12,69 +12,47 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Routed PCU](doc/figures/pcu_routed.png)
 
-The picture is the routed block of release run r21 (signal wires by layer,
-supply nets hidden; `make pictures` on that run's build folder, which also
-wrote the clock-tree and IR-drop maps in `doc/figures` and the worst-path
-excerpts in `runs/excerpts`): memory row on the north edge with the ring
-agent in its centre gap, the PHV and output pins along the south edge.
+The picture is the routed block of release run r21, a layout that no clean
+checkout rebuilds (below): signal wires by layer, supply nets hidden;
+`make pictures` on that run's build folder, which also wrote the clock-tree
+and IR-drop maps in `doc/figures` and the worst-path excerpts in
+`runs/excerpts`. Memory row on the north edge with the ring agent in its
+centre gap, the PHV and output pins along the south edge.
 
-**Release 1.2** is declared on commit 8a6f72a, from release run r21
-(`runs/r21_release.rst`). The sign-off verdict is **SIGNOFF PASS** (28
-groups passed, figures in `runs/signoff.csv`): setup +21.4 ps at SS with
-aging, hold +6.1 ps at FF, no signal pin over 80 ps, port-register skew
-33.9 ps at SS, IR drop 1.11%, no routing violation, and deck DRC, LVS,
-equivalence, gate-level simulation, crossings in both modes, power and the
-bench passed. It replaces release 1.1 (bbed069, release run r14), whose
-RTL has the two reset faults named below.
+## Status
 
-r21 was not built from an empty folder at one commit. Its stages ran at
-f183328 (synthesis to global route, run r18), 4e7d55a (clock passes and
-detailed route, run r20), 8141e9a (filler stage, run r20), d4d9288 (stage
-5_4_eco and finish) and 8a6f72a (sign-off, project checks, views). A clean
-checkout of 8a6f72a, or of any commit before 321f49a, does not build r21's
-layout, since the floorplan then depended on object handles (below), and
-such a build of 8a2b181 failed sign-off's port-register skew at SS: 10 of
-1,269 `core_clk` port registers over 50 ps, the furthest
-`u_input.s1_phv[688]` at 58.9 ps from the mean.
+**The design is not signed off.** It is signed off when `make signoff`
+from a clean checkout of one commit, with an empty build folder, gives
+SIGNOFF PASS at every level and the project's own checks pass. The last
+such build that finished is of 8a2b181, and its sign-off failed
+port-register skew: 58.9 ps against 50 ps at SS in func mode for
+`core_clk` (`u_input.s1_phv[688]` at 391.9 ps against a mean of 333.0 ps;
+10 of 1,269 port registers over). No clean build of a later commit has
+finished (`runs/r25_release.rst` is the present one).
 
-### Port-register skew and repeatable builds
+Release 1.2 is declared on commit 8a6f72a, from release run r21, which
+gave SIGNOFF PASS (28 groups, `runs/signoff.csv`); it replaces release 1.1
+(bbed069, release run r14), whose RTL has the two reset faults named below.
+r21's layout was put together from stages run at five commits on a floorplan
+that followed object handles, and no clean checkout rebuilds it. Its
+figures below are marked so.
 
-From 321f49a on, `flow/scripts/macros.tcl` fills each channel group in the
-order of the instance names, and the floorplan, the placement and the tree
-stage repeat: a second build folder, in other sessions, gave byte-identical `2_floorplan.odb`,
-`3_place.odb` and `4_cts.odb` (`runs/r23_release.rst`). From de45d3c on,
-the tree stage balances the registers on port paths against their clock's
-mean arrival at SS (`flow/scripts/cts_post.tcl`, "Port registers"): a
-register more than 2.5% of the period from the mean (half the
-specification's 5%) moves to a nearer leaf of the same root within 20 um,
-or, late and without such a leaf, has its leaf hung one buffer higher, in
-up to five rounds with the tree's drivers sized again after each. In run
-r23 (an empty folder, eight threads) it took the furthest `core_clk` port
-register from +76 ps to +27 ps at the tree stage (placement estimate).
+Since 8a2b181 the build repeats (321f49a: the channel groups are filled
+in the order of instance names), the tree stage balances the port
+registers against their clock's mean arrival at SS
+(`flow/scripts/cts_post.tcl`, "Port registers", de45d3c), and the
+routed-block repair of the filler stage keeps the upper clock nets' wire
+through its incremental global routes (`flow/scripts/route_size_eco.tcl`,
+`size_eco_hold_upper`), stopping with FLW-0948 wherever an upper clock net
+has no wire before a routing step (05abf83). None of this has reached
+sign-off.
 
-r23 routed to zero violations (9 of 417 upper clock nets with wire below
-M6 over the allowance) and has not finished. Its filler stage, at
-06e4b0d, resized a driver on an upper clock net (`wire31950`, 49.2 ps at
-a clock pin); the repair's routing takes the wire off a resized cell's
-nets, so those nets lost their M6/M7 wire and the driver's loads read
-62.7 ps. From 2fb89a4 the filler stage keeps such a driver, and stage
-5_4_eco resizes clock drivers in place with their wire kept. Started again
-at 2fb89a4, the filler stage read setup +12.6 ps, hold +2.8 ps, 2 signal
-pins over 80 ps and no clock pin over 50 ps after its first and second
-passes (flow judge), and its third pass stopped in routing (DRT-0218): six
-upper clock nets, those of the tree's long-wire buffers `wire31948`,
-`wire31950` and `wire31954`, had lost their wire after the second pass,
-for a cause not known (`runs/r23_release.rst`). No layout with these
-changes has reached sign-off, so none of them is signed off, and release
-1.2 (r21's folder) stays the declared release. The probe
-`runs/probes/port_offsets.tcl` read +30.7 ps for the furthest `core_clk`
-port register on r23's detailed route with the flow's extraction, none over
-50 ps; that is the flow's extraction, not sign-off's.
+No ECO script or metal patch stands outside the flow: the repairs of the
+routed block are the filler stage and stage 5_4_eco, which `make` runs.
 
-One project check fails, so the block is not fully closed against the
-exit criteria: clock layers, 15 of 417 upper clock nets with wire off M6
-and M7 beyond the 0.110 um pin-stack allowance (0.111 to 0.188 um,
-its `signoff/pending` row). The other 14 project checks passed.
+One project check fails on r21: clock layers, 15 of 417 upper clock nets
+with wire off M6 and M7 beyond the 0.110 um pin-stack allowance (0.111 to
+0.188 um, its `signoff/pending` row).
 
 ### RTL freeze and change
 
@@ -97,11 +75,15 @@ block's footprint; the locked limits hold the die area as a goal
 ## Targets and results
 
 Each figure names the run that produced it (records in `runs/`, table in
-`runs/runs.rst`). r21 is release 1.2's run (commits above,
-`runs/r21_release.rst`, its sign-off record in `runs/signoff_r21.csv` and
-`runs/signoff.csv`; the project's checks and the views in the same run).
+`runs/runs.rst`). r21 is release 1.2's run (`runs/r21_release.rst`, its
+sign-off record in `runs/signoff_r21.csv` and `runs/signoff.csv`; the
+project's checks and the views in the same run). Its stages ran at
+f183328, 4e7d55a, 8141e9a, d4d9288 and 8a6f72a, on a floorplan that
+followed object handles: **no clean checkout rebuilds r21's layout**, so
+every r21 figure below is of that layout only. The one clean build that
+finished (8a2b181) read 58.9 ps of port-register skew at SS.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (r21: no clean checkout rebuilds it) |
 |---|---|---|---|
 | Throughput | 1000 Mpps | 1000 Mpps | r21 sign-off bench |
 | Latency | 9 cycles, fixed | 9 cycles | r21 sign-off bench |
@@ -110,7 +92,7 @@ Each figure names the run that produced it (records in `runs/`, table in
 | Hold slack, all corners | >= 0 | +6.1 ps at FF, +10.7 ps at TT, +11.8 ps at SS | r21 sign-off |
 | Clock transition, sign-off | 50 ps | 37.6 ps at TT | r21 sign-off |
 | Clock transition, every tree pin | 50 ps | 43.4 ps at SS, 38.5 ps at TT, 37.2 ps at FF | r21 own check |
-| Clock skew, port registers | 50 ps | 33.9 ps at SS, 26.7 ps at TT, 23.0 ps at FF | r21 sign-off |
+| Clock skew, port registers | 50 ps | 33.9 ps at SS, 26.7 ps at TT, 23.0 ps at FF; 58.9 ps at SS in the clean build of 8a2b181 (fails) | r21 sign-off; clean build of 8a2b181 |
 | Signal transition | 80 ps | 76.0 ps at SS, 68.1 ps at TT, 66.3 ps at FF, no pin over | r21 sign-off |
 | Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 402 of 417 nets within the allowance | r21 own check (fails) |
 | Static IR drop | 2% per rail | 1.11% (7.77 mV) on VDD, 1.06% on VSS, macros estimated at 2.5 mW each | r21 sign-off |
@@ -133,7 +115,8 @@ tests; full-size RTL with its one change; constraints by mode; floorplan,
 pin order, power grid, scan chains, placement, clock trees, global routing
 without overflow, detailed routing to zero markers, setup and transition
 repair on the routed block and in place with wires kept, filler and GDS;
-SIGNOFF PASS in release run r21 (8a6f72a): routing, deck DRC, LVS trace,
+SIGNOFF PASS in release run r21 (8a6f72a), on a layout that no clean
+checkout rebuilds: routing, deck DRC, LVS trace,
 static IR drop, setup and hold at every corner in both modes with the aging
 derate, signal transition, clocks with port-register skew, equivalence,
 gate-level simulation, crossings, power and the bench; the project's SLVT
@@ -143,13 +126,11 @@ should; the hand-off views with their checks (r21).
 
 Open (the rows of `signoff/pending`):
 
-- Port-register skew (sign-off, fails on a clean build): 58.9 ps against
-  50 ps at SS in func mode (`u_input.s1_phv[688]`, 10 of 1,269 port
-  registers over) in a sign-off of a clean build of 8a2b181. The
-  repeatable build (321f49a) and the tree stage's balancing (de45d3c) have
-  not reached sign-off: run r23 read +30.7 ps on its detailed route with
-  the flow's extraction and stopped in the third pass of its filler stage
-  (above).
+- Port-register skew (sign-off, fails on the last clean build):
+  `pcu:clocks:port_skew/func/SS/core_clk`, 58.9 ps against 50 ps in the
+  clean build of 8a2b181, whose floorplan followed object handles and
+  whose tree stage had no port-register pass. No clean build with the
+  pass (de45d3c and later) has reached sign-off.
 
 - Clock layers (project check, fails): 15 of 417 upper clock nets have
   pin-access wire off M6 and M7 beyond the stack allowance in r21. The
@@ -196,16 +177,18 @@ Weaknesses found and left:
   register at sign-off, but its placement is not known here, so the gap
   between estimate and sign-off is not measured by that pair. The pass
   acts at half the limit for that gap.
-- Six upper clock nets lost their wire between the second and third
-  passes of r23's filler stage at 2fb89a4, with no step of the repair
-  touching them, and the stage stopped (DRT-0218). The probe
-  `runs/probes/upper_wire_loss.tcl` did not reproduce the loss with the
-  repair's steps on r23's detailed route. The cause is not known. The
-  repair now holds the upper wire detached around its incremental global
-  route, the one step there known to destroy wire, and reports upper nets
-  without wire on the way in; the filler stage has not run with that, and
-  its stop FLW-0947 (wire that cannot be attached again) was not given a
-  bad input.
+- The filler stage's hold of the upper clock wire around its incremental
+  global routes, and its stop FLW-0948, have run only in probes
+  (`runs/probes/upper_wire_loss.tcl`, `runs/probes/pin_access_wire_loss.tcl`)
+  and on the check's bad input, not in a filler stage on the block.
+  FLW-0947 (wire that cannot be attached again) was not given a bad input.
+- From the filler stage's second pass on, each incremental global route
+  also takes the wire off signal nets that no step touched (the cells
+  whose pin access the detailed router writes again,
+  `size_eco_hold_upper` in `flow/scripts/route_size_eco.tcl`); the
+  detailed route then routes them again from their guides. How many nets
+  that is on the block, and how much of the stage's time, is not
+  measured.
 - Stage 5_4_eco's resize of clock drivers (2fb89a4) has not run on any
   layout; a probe session read only that BUFx12 keeps `wire31950`'s M1
   landings on r23's detailed route.
