@@ -23,6 +23,11 @@
 # net and the bad input was named (without PROBE_ROUTE). An earlier form of
 # the probe, with the detailed route between the rounds and place28505 to
 # BUFx5 as a third round, lost none either.
+# The loss comes from the detailed router's update of pin access as the
+# incremental global route ends, which acts only after a detailed route in
+# the same session (runs/probes/pin_access_wire_loss.tcl,
+# runs/r23_release.rst); in those runs the resize of place21454 came
+# before any detailed route.
 
 source [file join [file dirname [info script]] common.tcl]
 probe_require {PROBE_ODB PROBE_RESULTS PROBE_CELLS}
