@@ -254,8 +254,21 @@ other net's wire detached meanwhile
 In r23's filler stage at 2fb89a4, passes 1 and 2 had routed in the same
 session, and pass 3 resized ``place21454`` to BUFx10, the master of the
 three long-wire buffers whose six nets lost their wire, and legalized it
-1.6 um away. That fits this mechanism; the exact path (same unique class
-or abutting cells) was not read on r23's block, whose build folder is
+1.6 um away. The tree stage's database of run r25 (``4_cts.odb``; its
+port-register pass read +27 ps and moved 208 registers, as r23's did)
+has seven cells of BUFx10_ASAP7_75t_SL. The four in R0 orientation are
+``wire31942`` (``scan_enable``) and exactly the three whose nets lost
+their wire; ``wire31953``, in MX orientation on the upper clock net
+``clknet_3_5_0_core_clk_regs``, kept its wire. The detailed router's
+unique classes are by master, orientation and place on the tracks, so the
+loss went by class. ``wire31942``'s origin lies on a multiple of 36 nm in
+x, the three clock buffers' 18 nm off it, so the three may form a class of
+their own. During the detailed routes the upper nets are special (set
+aside), and the router skips pins on special nets; a class whose every
+member is on such nets skips its pins, and a new member whose pins it must
+route makes the class changed (``FlexPA::updateSkipInstTerm``). Whether
+``place21454`` joined that class (its threshold after the setup swap and
+pass 1 is not in r23's report) was not read, since r23's build folder is
 gone. The probe ``runs/probes/upper_wire_loss.tcl`` did not reproduce the
 loss because its resize of ``place21454`` came before any detailed route
 in its session.
