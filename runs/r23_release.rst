@@ -269,7 +269,24 @@ member is on such nets skips its pins, and a new member whose pins it must
 route makes the class changed (``FlexPA::updateSkipInstTerm``). Whether
 ``place21454`` joined that class (its threshold after the setup swap and
 pass 1 is not in r23's report) was not read, since r23's build folder is
-gone. The probe ``runs/probes/upper_wire_loss.tcl`` did not reproduce the
+gone.
+
+The probe ``runs/probes/upper_wire_loss.tcl`` then showed the loss on the
+block itself, on r25's detailed route (equal to r23's), four threads, with
+``PROBE_ROUTE=1``: a detailed route with the upper nets set aside as in
+the repair, then ``load_slew31079`` (BUFx10_ASAP7_75t_L, R0, 18 nm off the
+36 nm grid like the three clock buffers) to BUFx10_ASAP7_75t_SL, same
+width, inside the incremental global route. 411 of the 417 upper nets
+kept their wire; the six that lost it are exactly r23's:
+``clknet_3_0_0_core_clk_regs``, ``clknet_3_2_0_core_clk_regs``,
+``clknet_3_6_0_core_clk_regs``, ``net31947``, ``net31949`` and
+``net31953``. The same resize before the detailed route lost none. With
+``PROBE_HOLD=1`` as well (the stage's ``size_eco_hold_upper`` and
+``size_eco_release_upper`` of 05abf83), the same sequence lost none, and
+the probe's bad-input round, which takes one upper net's wire off
+(``core_clk``), stopped at the stage's check: "FLW-0948 route_size_eco:
+probe bad input, before the global route: 1 of 417 upper clock nets
+without wire: core_clk". The probe ``runs/probes/upper_wire_loss.tcl`` did not reproduce the
 loss because its resize of ``place21454`` came before any detailed route
 in its session.
 

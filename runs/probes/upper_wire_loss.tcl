@@ -27,7 +27,12 @@
 # incremental global route ends, which acts only after a detailed route in
 # the same session (runs/probes/pin_access_wire_loss.tcl,
 # runs/r23_release.rst); in those runs the resize of place21454 came
-# before any detailed route.
+# before any detailed route. On run r25's detailed route (equal to r23's),
+# with PROBE_ROUTE=1 and PROBE_CELLS "load_slew31079 BUFx10_ASAP7_75t_L
+# load_slew31079 BUFx10_ASAP7_75t_SL", the second round lost exactly
+# r23's six upper nets; with PROBE_HOLD=1 as well it lost none, and the
+# bad-input round stopped at the stage's own check (FLW-0948, naming the
+# net whose wire it took off) before the probe could name it.
 
 source [file join [file dirname [info script]] common.tcl]
 probe_require {PROBE_ODB PROBE_RESULTS PROBE_CELLS}
