@@ -20,16 +20,17 @@ Figures measured on a layout are marked with the run that measured them.
 The summary below comes from release run r21 (release 1.2, sign-off at
 commit 8a6f72a, on the RTL of 83c03ab), a layout that no clean checkout
 rebuilds: its stages ran at five commits, on a floorplan that followed
-object handles. The one clean build that finished, of 8a2b181, failed
-port-register skew at SS (58.9 ps, the row below), so the design is not
-signed off (README, Status). The sections after it keep the
+object handles. The last clean build, run r25 of 05abf83, passed
+port-register skew and failed signal transition at one pin (the rows
+below, run r25), so the design is not signed off (README, Status). The
+sections after it keep the
 figures of release run r10 (commit 4ec9cd7, the RTL before 83c03ab), marked
 (run r10), which were not measured again; the test-top figures of section 4
 come from run r05 only. Figures without a run are targets of the
 specifications and hold for every run.
 
 ================================ ======== =============== ============================== ======
-Check                            Run by   Limit           Result (run r21, not rebuilt)  Status
+Check                            Run by   Limit           Result (r21; r25 where named)  Status
 ================================ ======== =============== ============================== ======
 Setup, SS with aging             sign-off 0 ps            +21.4 ps (+44.7 ps without     pass
                                                           aging, project check)
@@ -37,8 +38,12 @@ Hold, all corners                sign-off 0 ps            +6.1 ps at FF         
 Port-register skew, ``core_clk`` sign-off 50 ps           33.9 ps at SS (0 of 1,270      pass
                                                           over), 26.7 ps at TT, 23.0 ps
                                                           at FF
-Port-register skew, clean build  sign-off 50 ps           58.9 ps at SS in func mode     fail
-of 8a2b181, ``core_clk``                                  (10 of 1,269 over)
+Port-register skew, clean build  sign-off 50 ps           28.1 ps at SS (0 of 1,269      pass
+(run r25), ``core_clk``                                   over), 23.4 ps at TT, 21.4 ps
+                                                          at FF
+Signal transition, clean build   sign-off 80 ps           83.8 ps at SS at               fail
+(run r25)                                                 ``wire31940/A`` (1 pin over),
+                                                          75.6 ps at TT, 72.5 ps at FF
 Signal transition                sign-off 80 ps           76.0 ps at SS (0 pins over),   pass
                                                           68.1 ps at TT, 66.3 ps at FF
 Clock transition, register pins  sign-off 50 ps           37.6 ps at TT                  pass

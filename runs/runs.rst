@@ -151,4 +151,10 @@ r23    de45d3c    det. route \-       \-    \-     \-        0     \-       \-  
 r23    de45d3c    filler     +12.8    \-    -5.4   \-        \-    \-       \-       trial crashed: upper net bare
 r23    06e4b0d    filler     +0.6     \-    -7.2   \-        0     \-       \-       4 clock pins over 50; stopped
 r23    2fb89a4    filler     +12.6    \-    +2.8   \-        0     \-       \-       pass 3 stopped: DRT-0218
+r25    05abf83    clock tree \-       \-    \-     \-        \-    \-       \-       empty folder; port pass +27 ps
+r25    05abf83    global rt. +10.2    0     +2.7   0         \-    65,976   \-       384 hold buffers, as r23
+r25    05abf83    det. route \-       \-    \-     \-        0     \-       \-       as r23: 566,179 um, 874,921 vias
+r25    05abf83    filler     +12.5    \-    +3.0   \-        0     \-       \-       3 passes, upper wire all kept
+r25    05abf83    eco        +12.5    \-    +3.0   \-        0     \-       \-       nothing fits; 83.8 ps left
+r25    05abf83    sign-off   +12.5    \-    +6.0   \-        0     63,691   8,794    FAIL: slew 83.8 ps; skew 28.1
 ====== ========== ========== ======== ===== ====== ========= ===== ======== ======== ============================

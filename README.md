@@ -12,47 +12,60 @@ OpenROAD-flow-scripts, for a 15-year always-on grade.
 
 ![Routed PCU](doc/figures/pcu_routed.png)
 
-The picture is the routed block of release run r21, a layout that no clean
-checkout rebuilds (below): signal wires by layer, supply nets hidden;
-`make pictures` on that run's build folder, which also wrote the clock-tree
-and IR-drop maps in `doc/figures` and the worst-path excerpts in
-`runs/excerpts`. Memory row on the north edge with the ring agent in its
-centre gap, the PHV and output pins along the south edge.
+The picture is the routed block of run r25, the clean build of 05abf83
+(below): signal wires by layer, supply nets hidden; `make pictures` on that
+run's build folder, which also wrote the clock-tree and IR-drop maps in
+`doc/figures` and the worst-path excerpts in `runs/excerpts`. Memory row on
+the north edge with the ring agent in its centre gap, the PHV and output
+pins along the south edge.
 
 ## Status
 
 **The design is not signed off.** It is signed off when `make signoff`
 from a clean checkout of one commit, with an empty build folder, gives
 SIGNOFF PASS at every level and the project's own checks pass. The last
-such build that finished is of 8a2b181, and its sign-off failed
-port-register skew: 58.9 ps against 50 ps at SS in func mode for
-`core_clk` (`u_input.s1_phv[688]` at 391.9 ps against a mean of 333.0 ps;
-10 of 1,269 port registers over). No clean build of a later commit has
-finished (`runs/r25_release.rst` is the present one).
+such build is run r25, of 05abf83 (`runs/r25_release.rst`, eight threads,
+3 h 10 min to GDS): **SIGNOFF FAIL**, 26 groups passed and two failed.
+
+- Signal transition fails at one pin: `wire31940/A` reads 83.8 ps against
+  80 ps at SS, in func and shift mode (75.6 ps at TT, 72.5 ps at FF). It
+  is the far load of the `scan_enable` trunk driven by `wire31942`, which
+  the filler stage could not give a repeater (its far loads had 15.5 ps of
+  setup slack, under the 30 ps a repeater needs) and stage 5_4_eco could
+  not resize in place (no larger master keeps the wire's M1 contacts on
+  both pins). Listed in `signoff/pending`.
+- The clocks group failed only on the pending row of port-register skew,
+  under which nothing failed any more; the row is gone. Port-register skew
+  passes: 28.1 ps at SS, 23.4 ps at TT and 21.4 ps at FF for `core_clk` in
+  func mode (`u_input.s1_program_one_hot[33]`), against 58.9 ps at SS in
+  the clean build of 8a2b181, which had neither the repeatable floorplan
+  (321f49a) nor the tree stage's port-register pass
+  (`flow/scripts/cts_post.tcl`, "Port registers", de45d3c).
+- The project's own checks: 15 of 16 passed, each with its bad input;
+  clock layers fails, 9 of 417 upper clock nets with wire off M6 and M7
+  beyond the 0.110 um pin-stack allowance (0.111 to 0.219 um, its
+  `signoff/pending` row). The hand-off views were written and checked.
+
+With the present `signoff/pending`, the sign-off command reads r25's
+block as SIGNOFF OPEN: everything that fails is on a pending row, and
+only SIGNOFF PASS is signed off.
+
+The filler stage of r25 ran the resize at which run r23 had lost six upper
+clock nets' wire (`place21454` to BUFx10 in its third pass) and kept every
+upper net's wire: the repair holds that wire detached through its
+incremental global routes (`flow/scripts/route_size_eco.tcl`,
+`size_eco_hold_upper`) and stops with FLW-0948 wherever an upper clock net
+has no wire before a routing step (05abf83, cause in
+`runs/r23_release.rst`).
 
 Release 1.2 is declared on commit 8a6f72a, from release run r21, which
-gave SIGNOFF PASS (28 groups, `runs/signoff.csv`); it replaces release 1.1
-(bbed069, release run r14), whose RTL has the two reset faults named below.
-r21's layout was put together from stages run at five commits on a floorplan
-that followed object handles, and no clean checkout rebuilds it. Its
-figures below are marked so.
-
-Since 8a2b181 the build repeats (321f49a: the channel groups are filled
-in the order of instance names), the tree stage balances the port
-registers against their clock's mean arrival at SS
-(`flow/scripts/cts_post.tcl`, "Port registers", de45d3c), and the
-routed-block repair of the filler stage keeps the upper clock nets' wire
-through its incremental global routes (`flow/scripts/route_size_eco.tcl`,
-`size_eco_hold_upper`), stopping with FLW-0948 wherever an upper clock net
-has no wire before a routing step (05abf83). None of this has reached
-sign-off.
+gave SIGNOFF PASS (28 groups, `runs/signoff_r21.csv`); it replaces release
+1.1 (bbed069, release run r14), whose RTL has the two reset faults named
+below. r21's layout was put together from stages run at five commits on a
+floorplan that followed object handles, and no clean checkout rebuilds it.
 
 No ECO script or metal patch stands outside the flow: the repairs of the
 routed block are the filler stage and stage 5_4_eco, which `make` runs.
-
-One project check fails on r21: clock layers, 15 of 417 upper clock nets
-with wire off M6 and M7 beyond the 0.110 um pin-stack allowance (0.111 to
-0.188 um, its `signoff/pending` row).
 
 ### RTL freeze and change
 
@@ -75,37 +88,35 @@ block's footprint; the locked limits hold the die area as a goal
 ## Targets and results
 
 Each figure names the run that produced it (records in `runs/`, table in
-`runs/runs.rst`). r21 is release 1.2's run (`runs/r21_release.rst`, its
-sign-off record in `runs/signoff_r21.csv` and `runs/signoff.csv`; the
-project's checks and the views in the same run). Its stages ran at
-f183328, 4e7d55a, 8141e9a, d4d9288 and 8a6f72a, on a floorplan that
-followed object handles: **no clean checkout rebuilds r21's layout**, so
-every r21 figure below is of that layout only. The one clean build that
-finished (8a2b181) read 58.9 ps of port-register skew at SS.
+`runs/runs.rst`). r25 is the clean build of 05abf83
+(`runs/r25_release.rst`, its sign-off record in `runs/signoff_r25.csv` and
+`runs/signoff.csv`; the project's checks and the views in the same run).
+Release 1.2's figures (run r21, a layout that no clean checkout rebuilds)
+are in `runs/r21_release.rst` and `runs/signoff_r21.csv`.
 
-| Target | Specification | Measured | Run (r21: no clean checkout rebuilds it) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 Mpps | 1000 Mpps | r21 sign-off bench |
-| Latency | 9 cycles, fixed | 9 cycles | r21 sign-off bench |
-| Setup slack at SS, 1.0 ns, with aging | >= 0 | +21.4 ps at `u_agent.u_executor.u_masks.g_program[58].bits[2]` (paths through a memory are estimates) | r21 sign-off and own check |
-| Setup slack at SS without aging | reported beside it | +44.7 ps | r21 own check |
-| Hold slack, all corners | >= 0 | +6.1 ps at FF, +10.7 ps at TT, +11.8 ps at SS | r21 sign-off |
-| Clock transition, sign-off | 50 ps | 37.6 ps at TT | r21 sign-off |
-| Clock transition, every tree pin | 50 ps | 43.4 ps at SS, 38.5 ps at TT, 37.2 ps at FF | r21 own check |
-| Clock skew, port registers | 50 ps | 33.9 ps at SS, 26.7 ps at TT, 23.0 ps at FF; 58.9 ps at SS in the clean build of 8a2b181 (fails) | r21 sign-off; clean build of 8a2b181 |
-| Signal transition | 80 ps | 76.0 ps at SS, 68.1 ps at TT, 66.3 ps at FF, no pin over | r21 sign-off |
-| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 402 of 417 nets within the allowance | r21 own check (fails) |
-| Static IR drop | 2% per rail | 1.11% (7.77 mV) on VDD, 1.06% on VSS, macros estimated at 2.5 mW each | r21 sign-off |
-| Routing, DRC, LVS | clean | 0 routing violations, no deck violation, LVS passed | r21 sign-off |
-| Power, workload at TT | reported | 79.08 mW (memory power estimated) | r21 sign-off |
-| Cells | about 50,000 | 47,376 synthesized (sign-off), 63,592 placed and routed (SLVT-share check) | r21 |
-| SLVT share | at most 28% | 8.6% | r21 own check |
-| Starting utilization | 48% | 48.03% | r21 floorplan rules |
-| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r21 own check |
-| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r21 own checks |
-| Four-state reset | no unknown output after reset | passes | r21 own check |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r21 sign-off |
-| Coverage | 90% lines and branches | 100% and 100% | r21 sign-off |
+| Throughput | 1000 Mpps | 1000 Mpps | r25 sign-off bench |
+| Latency | 9 cycles, fixed | 9 cycles | r25 sign-off bench |
+| Setup slack at SS, 1.0 ns, with aging | >= 0 | +12.5 ps into `u_bank.u_key_a_layout0.u_macro/wd_in[0]` (paths through a memory are estimates) | r25 sign-off and own check |
+| Setup slack at SS without aging | reported beside it | +52.8 ps | r25 own check |
+| Hold slack, all corners | >= 0 | +6.0 ps at FF, +9.3 ps at TT, +9.3 ps at SS | r25 sign-off |
+| Clock transition, sign-off | 50 ps | 33.9 ps at TT | r25 sign-off |
+| Clock transition, every tree pin | 50 ps | 49.2 ps at SS, 43.5 ps at TT, 42.3 ps at FF | r25 own check |
+| Clock skew, port registers | 50 ps | 28.1 ps at SS, 23.4 ps at TT, 21.4 ps at FF | r25 sign-off |
+| Signal transition | 80 ps | 83.8 ps at SS at `wire31940/A`, 1 pin over (fails); 75.6 ps at TT, 72.5 ps at FF | r25 sign-off |
+| Clock nets above the leaves on M6/M7 | all, apart from pin stacks of 0.110 um | 408 of 417 nets within the allowance (fails) | r25 own check |
+| Static IR drop | 2% per rail | 1.28% (8.97 mV) on VDD, 1.15% on VSS, macros estimated at 2.5 mW each | r25 sign-off |
+| Routing, DRC, LVS | clean | 0 routing violations, no deck violation (258 rules), LVS passed | r25 sign-off |
+| Power, workload at TT | reported | 79.08 mW (memory power estimated) | r25 sign-off |
+| Cells | about 50,000 | 47,376 synthesized (sign-off), 63,691 placed and routed (SLVT-share check) | r25 |
+| SLVT share | at most 28% | 8.6% | r25 own check |
+| Starting utilization | 48% | 48.03% | r25 floorplan rules |
+| Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r25 own check |
+| Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r25 own checks |
+| Four-state reset | no unknown output after reset | passes | r25 own check |
+| Mutants | 26 of 30, 14 of 20 | 90% and 90% | r25 sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | r25 sign-off |
 
 ## Closed and open
 
@@ -114,35 +125,36 @@ self-checking testbench with all review cases and the two reset-fault
 tests; full-size RTL with its one change; constraints by mode; floorplan,
 pin order, power grid, scan chains, placement, clock trees, global routing
 without overflow, detailed routing to zero markers, setup and transition
-repair on the routed block and in place with wires kept, filler and GDS;
-SIGNOFF PASS in release run r21 (8a6f72a), on a layout that no clean
-checkout rebuilds: routing, deck DRC, LVS trace,
-static IR drop, setup and hold at every corner in both modes with the aging
-derate, signal transition, clocks with port-register skew, equivalence,
+repair on the routed block and in place with wires kept, filler and GDS,
+all from a clean checkout (r25, 05abf83). In r25's sign-off: routing, deck
+DRC, LVS trace, static IR drop, setup and hold at every corner in both
+modes with the aging derate, clocks with port-register skew, equivalence,
 gate-level simulation, crossings, power and the bench; the project's SLVT
 share, aging slack, clock transition at every tree pin, floorplan rules,
-scan shift and four-state reset checks, each failing on its bad input as it
-should; the hand-off views with their checks (r21).
+scan shift, four-state reset and upper-clock-wire checks, each failing on
+its bad input as it should; the hand-off views with their checks.
 
 Open (the rows of `signoff/pending`):
 
-- Port-register skew (sign-off, fails on the last clean build):
-  `pcu:clocks:port_skew/func/SS/core_clk`, 58.9 ps against 50 ps in the
-  clean build of 8a2b181, whose floorplan followed object handles and
-  whose tree stage had no port-register pass. No clean build with the
-  pass (de45d3c and later) has reached sign-off.
+- Signal transition (sign-off, fails on the last clean build):
+  `pcu:electrical:slew/func/SS` and `pcu:electrical:slew/shift/SS`,
+  83.8 ps against 80 ps at `wire31940/A` in r25 (above). In release run
+  r21, stage 5_4_eco had resized `wire31942` to BUFx16f with its wire
+  kept; in r25 the filler stage had routed that net again and no larger
+  master keeps both M1 contacts.
 
-- Clock layers (project check, fails): 15 of 417 upper clock nets have
-  pin-access wire off M6 and M7 beyond the stack allowance in r21. The
-  route stage routes the upper clock nets first, in passes of the same
-  router that build a via stack from each pin to an M6 pad and the M6/M7
-  wire between the pads, checks each net's connectivity after each pass,
-  keeps the router's patches, and the flow's detailed routing keeps that
-  wire (`flow/scripts/clock_route.tcl`). The failing nets end in stacks of
-  0.111 to 0.188 um. Seven attempts are recorded (`runs/r06_clock_layers.rst`,
-  `runs/r07_clock_layers.rst`, `runs/r09_clock_routing.rst`,
-  `runs/r13_clock_layers.rst`, `runs/r15_clock_route.rst`,
-  `runs/r16_clock_straps.rst`, `runs/r20_release.rst`).
+- Clock layers (project check, fails): 9 of 417 upper clock nets have
+  pin-access wire off M6 and M7 beyond the stack allowance in r25 (15 in
+  r21). The route stage routes the upper clock nets first, in passes of
+  the same router that build a via stack from each pin to an M6 pad and
+  the M6/M7 wire between the pads, checks each net's connectivity after
+  each pass, keeps the router's patches, and the flow's detailed routing
+  keeps that wire (`flow/scripts/clock_route.tcl`). The failing nets end
+  in stacks of 0.111 to 0.219 um on M4. Seven attempts are recorded
+  (`runs/r06_clock_layers.rst`, `runs/r07_clock_layers.rst`,
+  `runs/r09_clock_routing.rst`, `runs/r13_clock_layers.rst`,
+  `runs/r15_clock_route.rst`, `runs/r16_clock_straps.rst`,
+  `runs/r20_release.rst`).
 
 Earlier releases: 1.0 is not declared (r10, SIGNOFF OPEN,
 `runs/r10_release.rst`); 1.1 is r14 (bbed069, `runs/r14_release.rst`), on
@@ -172,16 +184,15 @@ Weaknesses found and left:
 - The detailed sections of `doc/integration.rst` keep r10's figures.
 - The port-register pass judges at the tree stage on the placement
   estimate, and no later stage measures or repairs port-register skew. In
-  r23's tree stage, before the pass, `u_input.s1_phv[688]` read +43 ps on
-  that estimate; the clean build of 8a2b181 read 58.9 ps for the same
-  register at sign-off, but its placement is not known here, so the gap
-  between estimate and sign-off is not measured by that pair. The pass
-  acts at half the limit for that gap.
-- The filler stage's hold of the upper clock wire around its incremental
-  global routes, and its stop FLW-0948, have run only in probes
-  (`runs/probes/upper_wire_loss.tcl`, `runs/probes/pin_access_wire_loss.tcl`)
-  and on the check's bad input, not in a filler stage on the block.
-  FLW-0947 (wire that cannot be attached again) was not given a bad input.
+  r25 the pass's last round read `u_input.s1_program_one_hot[33]` at
+  +27 ps from the mean on that estimate, and sign-off read the same
+  register at 28.1 ps at SS, so the gap was about 1 ps there; it was not
+  measured on other registers or layouts. The pass acts at half the limit.
+- The filler stage's hold of the upper clock wire has run in one filler
+  stage (r25), where no upper net arrived without wire, so FLW-0948 has
+  fired only on bad inputs (the own check, and the probes on the block and
+  on ORFS's `gcd`). FLW-0947 (wire that cannot be attached again) was not
+  given a bad input.
 - From the filler stage's second pass on, each incremental global route
   also takes the wire off signal nets that no step touched (the cells
   whose pin access the detailed router writes again,
@@ -189,12 +200,13 @@ Weaknesses found and left:
   detailed route then routes them again from their guides. How many nets
   that is on the block, and how much of the stage's time, is not
   measured.
-- Stage 5_4_eco's resize of clock drivers (2fb89a4) has not run on any
-  layout; a probe session read only that BUFx12 keeps `wire31950`'s M1
-  landings on r23's detailed route.
-- Of r23's 1,444 port registers, 124 reports over the rounds name a
-  register with no nearer leaf within 20 um; the pass stops when a round
-  finds nothing to do, at +27 ps in r23.
+- Stage 5_4_eco's resize of clock drivers (2fb89a4) has run once (r25)
+  and resized nothing: for `wire31950` (49.2 ps at a clock pin, over its
+  47.5 ps) BUFx12 keeps the wire's contacts but was refused for hold
+  (2.1 ps against 3.0 ps).
+- Of the 1,444 port registers, 124 reports over the rounds name a
+  register with no nearer leaf within 20 um (r23 and r25); the pass stops
+  when a round finds nothing to do, at +27 ps in both.
 
 The probes in `runs/probes` are not part of the build or of CI. Each is
 cited by the run record that gives the run and commit at which it ran
