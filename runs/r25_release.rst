@@ -99,7 +99,10 @@ The ``scan_enable`` trunk ``net31941`` (driver ``wire31942``, far load
 route, 4.4 um of M7 and 3.8 um of M4 appeared on it and M6 fell from
 109.8 to 106.6 um. The stage's judge read ``wire31942`` at 76.1 ps before
 pass 1 and 83.9 ps after it; which step of pass 1 took its wire off was
-not read.
+not read (the incremental global router runs without its verbose report).
+r23's filler stage at 2fb89a4, which had no hold of the upper wire, read
+``wire31942`` at 84.4 ps in its second pass as well, so the rise does not
+come from the hold.
 
 Sign-off
 ========
