@@ -224,7 +224,10 @@ once on a deliberately broken database that they must reject.
 sign-off command in full, the project's own checks of the routed block
 (clock layers, setup with and without aging, clock transition at each corner
 and mode, SLVT share, floorplan rules, scan shift and four-state reset
-simulations, each with its bad input) and writes the hand-off views.
+simulations, each with its bad input, and the check that every upper clock
+net has its wire, which the routed-block repair makes before each routing
+step, on the routed block and on its bad input) and writes the hand-off
+views.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets:
