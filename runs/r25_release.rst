@@ -45,8 +45,8 @@ Detailed route               done at 15:41 (44 min 52 s in the router);
                              0.110 um below M6
 ============================ =================================================
 
-Each figure above equals r23's (``runs/r23_release.rst``), the detailed
-route's wire length and via count included, so the block repeats from an
+Each figure above that r23's record gives (``runs/r23_release.rst``)
+equals r23's, the detailed route's wire length and via count included, so the block repeats from an
 empty folder to the detailed route (r23's database was not at hand for a
 byte comparison).
 
