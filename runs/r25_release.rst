@@ -104,6 +104,18 @@ r23's filler stage at 2fb89a4, which had no hold of the upper wire, read
 ``wire31942`` at 84.4 ps in its second pass as well, so the rise does not
 come from the hold.
 
+The probe ``runs/probes/wire_signatures.tcl`` wrote each net's wire (its
+shapes' longer sides by layer, its vias) and each cell's master and place
+for the detailed route (``5_2_route.odb``) and the filler stage's result
+(``5_route.odb``), and ``runs/probes/wire_changes.py`` compared them (the
+detailed route against itself gives 0 changes). Of the 63,887 nets with
+wire in both (by name), 313 changed their wire: 113 have a cell that is
+new or changed master or place, and 200 have none, ``net31941`` among
+them. Whether the incremental global router (the nets
+it holds as changed, or those it routes again around a routing cell over
+capacity) or the detailed router's own rip-up changed those 199 was not
+read.
+
 Sign-off
 ========
 

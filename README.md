@@ -193,13 +193,17 @@ Weaknesses found and left:
   fired only on bad inputs (the own check, and the probes on the block and
   on ORFS's `gcd`). FLW-0947 (wire that cannot be attached again) was not
   given a bad input.
-- From the filler stage's second pass on, each incremental global route
-  also takes the wire off signal nets that no step touched (the cells
-  whose pin access the detailed router writes again,
-  `size_eco_hold_upper` in `flow/scripts/route_size_eco.tcl`); the
-  detailed route then routes them again from their guides. How many nets
-  that is on the block, and how much of the stage's time, is not
-  measured.
+- The filler stage changes the wire of nets that no step of it touched:
+  in r25, 200 of the 313 nets whose wire changed have no cell that is new
+  or changed master or place (`runs/probes/wire_signatures.tcl` and
+  `runs/probes/wire_changes.py`), among them
+  the `scan_enable` trunk whose far load fails signal transition. From
+  the second pass on, the incremental global route takes the wire off the
+  nets of cells whose pin access the detailed router writes again
+  (`size_eco_hold_upper` in `flow/scripts/route_size_eco.tcl`); which of
+  that, the global router's rerouting around congestion, or the detailed
+  router's rip-up changed those nets was not read, nor what it costs in
+  time.
 - Stage 5_4_eco's resize of clock drivers (2fb89a4) has run once (r25)
   and resized nothing: for `wire31950` (49.2 ps at a clock pin, over its
   47.5 ps) BUFx12 keeps the wire's contacts but was refused for hold
