@@ -115,7 +115,7 @@ are in `runs/r21_release.rst` and `runs/signoff_r21.csv`.
 | Outline | 2:1 | 202.986 x 101.250 um die, 194.346 x 96.930 um core | r25 own check |
 | Scan | 12 chains within one flip-flop | 662 and 661 flip-flops, 6 lockup latches, shift simulated through all 12 | r25 own checks |
 | Four-state reset | no unknown output after reset | passes | r25 own check |
-| Mutants | 26 of 30, 14 of 20 | 90% and 90% | r25 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (90% and 90%) | r25 sign-off |
 | Coverage | 90% lines and branches | 100% and 100% | r25 sign-off |
 
 ## Closed and open
